@@ -72,31 +72,31 @@ registers are read-only. Counters are 32 bits, wrap, are cleared by a core
 reset and are not cleared by reads. A counter read returns its value at one
 ``core_clk`` edge between the read's acceptance and ``axi_rvalid``.
 
-=================  ======  ======  ===========  ===========================================
-Address            Name    Access  Reset        Fields
-=================  ======  ======  ===========  ===========================================
-0x000              ID      RO      0x53520001   Block identifier
-0x004              LINK_ENABLE  RW  0x0000FFFF  [15:0] link i enabled
-0x008              SECTOR_CONTROL  RW  0x000000F0  [7:0] cap, stubs kept per sector and frame;
-                                                 a written value above 240 is stored as 240.
-                                                 [10:8] reserved, read as 0, writes ignored
-0x00C              STATUS  RO      0x00000001   [0] core in reset (cfg domain)
-0x010              FRAME_STATUS  RO (core)  0    [7:0] frame number, [8] frame in progress,
-                                                 [9] acquire frame
-0x014              SYNC_ERRORS  RO (core)  0     misplaced frame_sync pulses
-0x018              MISSING_SYNCS  RO (core)  0   frames started without a pulse
-0x01C              RESYNCS  RO (core)  0         frame numbers taken from the vote
-0x400 + 0x40*l     LINK_TABLE  RW  0            entry of link l, module m: [7] valid,
-+ 4*m                                            [6:4] sector, [3] overlap, [2:0] layer
-0x800 + 0x10*l     LINK_RECEIVED  RO (core)  0   valid words of link l while enabled
-0x804 + 0x10*l     LINK_TAG_ERRORS  RO (core)  0  dropped by the frame or tag check
-0x808 + 0x10*l     LINK_UNMAPPED  RO (core)  0  dropped by an invalid table entry
-0x80C + 0x10*l     LINK_SWITCH_DROPS  RO (core)  0  copies dropped at a group queue write
-0x900 + 0x10*s     SECTOR_WRITTEN  RO (core)  0  stubs written to sector s's banks
-0x904 + 0x10*s     SECTOR_FULL_DROPS  RO (core)  0  discarded because the bank was full
-0x908 + 0x10*s     SECTOR_CUTOFF_DROPS  RO (core)  0  discarded at the cutoff
-0x90C + 0x10*s     SECTOR_TRUNCATED  RO (core)  0  headers with the truncation flag set
-=================  ======  ======  ===========  ===========================================
+====================  ===================  =========  ==========  ===========================================
+Address               Name                 Access     Reset       Fields
+====================  ===================  =========  ==========  ===========================================
+0x000                 ID                   RO         0x53520001  Block identifier
+0x004                 LINK_ENABLE          RW         0x0000FFFF  [15:0] link i enabled
+0x008                 SECTOR_CONTROL       RW         0x000000F0  [7:0] cap, stubs kept per sector and frame;
+                                                                  a written value above 240 is stored as 240, one below 16 as 16.
+                                                                  [10:8] reserved, read as 0, writes ignored
+0x00C                 STATUS               RO         0x00000001  [0] core in reset (cfg domain)
+0x010                 FRAME_STATUS         RO (core)  0           [7:0] frame number, [8] frame in progress,
+                                                                  [9] acquire frame
+0x014                 SYNC_ERRORS          RO (core)  0           misplaced frame_sync pulses
+0x018                 MISSING_SYNCS        RO (core)  0           frames started without a pulse
+0x01C                 RESYNCS              RO (core)  0           frame numbers taken from the vote
+0x400 + 0x40*l + 4*m  LINK_TABLE           RW         0           entry of link l, module m: [7] valid,
+                                                                  [6:4] sector, [3] overlap, [2:0] layer
+0x800 + 0x10*l        LINK_RECEIVED        RO (core)  0           valid words of link l while enabled
+0x804 + 0x10*l        LINK_TAG_ERRORS      RO (core)  0           dropped by the frame or tag check
+0x808 + 0x10*l        LINK_UNMAPPED        RO (core)  0           dropped by an invalid table entry
+0x80C + 0x10*l        LINK_SWITCH_DROPS    RO (core)  0           copies dropped at a group queue write
+0x900 + 0x10*s        SECTOR_WRITTEN       RO (core)  0           stubs written to sector s's banks
+0x904 + 0x10*s        SECTOR_FULL_DROPS    RO (core)  0           discarded because the bank was full
+0x908 + 0x10*s        SECTOR_CUTOFF_DROPS  RO (core)  0           discarded at the cutoff
+0x90C + 0x10*s        SECTOR_TRUNCATED     RO (core)  0           headers with the truncation flag set
+====================  ===================  =========  ==========  ===========================================
 
 STATUS reads are always OKAY. During a configuration reset the AXI slave
 accepts nothing.

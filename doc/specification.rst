@@ -10,8 +10,8 @@ chip derives from ``core_clk`` by dividing by two. The block is one flat
 level named ``stub_router``.
 
 This document is the reference for the RTL, the reference model and the
-testbench. The ports and registers are listed in the interface description
-(doc/interface.rst). Cycle numbers below are ``core_clk`` cycles. A value
+testbench. The ports and registers are listed in the Stub router interface
+description. Cycle numbers below are ``core_clk`` cycles. A value
 "in cycle n" is stable during cycle n and is sampled by the edge that ends
 cycle n; a register loaded at that edge holds the value in cycle n+1.
 
@@ -88,8 +88,10 @@ it is at the west pins. A frame's position counts from 0 in its first cycle.
   missing pulse.
 * A pulse in any other cycle c of a frame in progress counts one sync error.
   The frame in progress is lengthened to end at cycle c+255, so that the next
-  frame starts at c+256, and the next frame is an acquire frame. A frame is
-  therefore never shorter than 256 cycles and never longer than 511.
+  frame starts at c+256, and the next frame is an acquire frame. Every
+  misplaced pulse lengthens the frame again. A frame is therefore never
+  shorter than 256 cycles, and it ends 256 cycles after its last misplaced
+  pulse. The frame position stops counting at 511.
 * Every new frame toggles the bank bit and increments the 8-bit frame number.
   The bank bit, not the frame number, selects the SRAM bank, marks queue
   entries and names the closed state. Two successive frames therefore never
@@ -106,12 +108,13 @@ ties go to the lowest value. Two kinds of frame exist:
   error, and a frame after an acquire frame whose window held no valid word.
   Tags are not checked in an acquire frame. If its window held at least one
   valid word, the low four bits of its frame number are replaced by the vote
-  and the next frame is a checked frame; a resync is counted.
+  at position 80 and the next frame is a checked frame; a resync is counted.
 * Checked frame: every valid word whose tag differs from the low four bits of
   the frame number is a tag error and is dropped. If more window words failed
   the check than passed it, the low four bits of the frame number are
-  replaced by the vote, a resync is counted, and words at positions 80 and
-  later are checked against the new value. Words at positions 0 to 79 were
+  replaced by the vote at position 80, a resync is counted (also when the
+  vote equals the old value), and words at positions 80 and later are
+  checked against the new value. Words at positions 0 to 79 were
   checked against the old value.
 
 The replacement changes bits [3:0] only. The header of a frame carries the
@@ -215,9 +218,9 @@ fields above. Backward carries the credits returned in a cycle (0 to 9) and
 the sector's closed state for both banks. A credit returned by the merge in
 cycle k can be spent by the group in cycle k+3, and the group's closed state
 in cycle m is the merge's closed state of cycle m-2. Credits are returned in
-the cycle of the grant, discard or queue-write discard that frees them. A credit spent in cycle m comes
-back into use in cycle m+6 at the earliest, so eight credits let one group
-feed a sector at one stub per cycle.
+the cycle of the grant, discard or queue-write discard that frees them. A
+credit spent in cycle m comes back into use in cycle m+6 at the earliest, so
+eight credits let one group feed a sector at one stub per cycle.
 
 Sector merge
 ------------
@@ -230,10 +233,20 @@ keeps, for each bank bit b:
 * dropped[b], set by any dropped bit;
 * cut[b], set by the cutoff;
 * closed[b] = cut[b] or written[b] >= cap, where cap is the sector control
-  register's cap field (240 after reset).
+  register's cap field (240 after reset, between 16 and 240).
 
-Queue write: a transport word whose bank's closed state is set is discarded
-at once instead of being written; its credit returns.
+The cap's lower bound keeps the two banks from being closed at once: a frame
+writes at most 14 stubs between its first grant (t+7 of the frame before) and
+the reopen of the frame before (t+20), so with a cap of 16 or more a frame
+can't fill while the frame before it is still closed, and a bank's entries
+are always contiguous at the head of every queue.
+
+Queue write: the word in the second forward register is written to its
+merge queue at the end of that cycle, unless its bank's closed state is set
+in that cycle; it is then discarded instead, and its credit returns. The side
+fields in the same register (accepted number, dropped bit, discard count) are
+applied at the end of that cycle too. A discard count reported by a group is
+classified as bank-full or cutoff by written[b] in that cycle.
 
 Discard: in each cycle with closed[b] set, all entries of bank b leave the
 four merge queues, and their credits return. Each discarded stub, here or at
