@@ -80,7 +80,7 @@ Address               Name                 Access     Reset       Fields
 0x008                 SECTOR_CONTROL       RW         0x000000F0  [7:0] cap, stubs kept per sector and frame;
                                                                   a written value above 240 is stored as 240, one below 16 as 16.
                                                                   [10:8] reserved, read as 0, writes ignored
-0x00C                 STATUS               RO         0x00000001  [0] core in reset (cfg domain)
+0x00C                 STATUS               RO         see below   [0] core in reset (cfg domain)
 0x010                 FRAME_STATUS         RO (core)  0           [7:0] frame number, [8] frame in progress,
                                                                   [9] acquire frame
 0x014                 SYNC_ERRORS          RO (core)  0           misplaced frame_sync pulses
@@ -98,7 +98,11 @@ Address               Name                 Access     Reset       Fields
 0x90C + 0x10*s        SECTOR_TRUNCATED     RO (core)  0           headers with the truncation flag set
 ====================  ===================  =========  ==========  ===========================================
 
-STATUS reads are always OKAY. During a configuration reset the AXI slave
+STATUS reads are always OKAY. Bit 0 is the core's synchronous clear (section
+Resets of the specification) passed through a two-flop synchronizer on
+``cfg_clk``: it rises two ``cfg_clk`` edges after the clear is asserted and
+falls two edges after it is released, and a configuration reset does not
+change it. The SLVERR rule for core-domain registers follows this bit. During a configuration reset the AXI slave
 accepts nothing.
 
 A write to a link table entry, LINK_ENABLE or SECTOR_CONTROL is seen by the

@@ -355,8 +355,9 @@ Sizing
 ------
 
 ``BUFFER_DEPTH`` sets the group queues only, between 2 and 12. The merge
-queues hold eight entries at any depth: the credit round trip is six cycles
-(two registers each way and the queue write), plus a spare.
+queues hold eight entries at any depth. A credit spent in cycle m is usable
+again in cycle m+6 (section Transport), so six credits keep one group at one
+stub per cycle. Eight leave two spare, and keep the count a power of two.
 
 Internal timing
 ---------------

@@ -1,0 +1,166 @@
+Design review
+=============
+
+Before design work started, the plan was reviewed by reviewers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults that they could show.
+They also recomputed the plan's area, pin, channel, transport, SRAM read,
+clock depth and IR budgets, which held. R1 to R8 are their findings. R9 to
+R13 are later cases, which the specification settles in its sections Frames,
+Frame number and tag vote, Words, Resets and Clocks.
+
+Testbench runs are named by
+their plusarg, and model runs are those of the reference model with the
+given ``depth``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - Every link is valid every cycle, with modules spread over all sectors.
+       Every queue stays full, so a frame's first stub waits behind about 14
+       to 16 stubs per path and is first granted about 60 cycles into the
+       frame, while the merge spends grant cycles on stale stubs of the
+       previous frame. Each sector keeps about 200 stubs a frame, about
+       1,600 in all against 1,920.
+     - Every queue entry carries its bank bit. When a frame is cut off or its
+       bank reaches the cap, the merge removes all of that frame's entries
+       from its four queues in one cycle and returns their credits together.
+       The groups remove theirs and refuse later ones at the write, so a
+       stale stub never takes a grant.
+     - ``test=workload`` (at least 1,920 stubs per frame),
+       ``test=bank_full``, model runs at depth 2, 8 and 12
+   * - R2
+     - serious
+     - ``BUFFER_DEPTH`` is 2 and sector 3 is fed by group 0 alone. With merge
+       queues as deep as the group queues, two credits over a six-cycle round
+       trip carry one stub every three cycles, about 85 a frame against 240,
+       although the requirements keep the output rate at depth 2.
+     - Merge queues hold eight entries at any depth. ``BUFFER_DEPTH`` sets the
+       group queues only, and the size estimate was redone.
+     - ``test=single_group``, model run at depth 2
+   * - R3
+     - serious
+     - The four links of a group send sector 3 stubs for four cycles early in
+       a frame. The group queue overflows and drops some of them, the merge
+       writes all the accepted ones long before the cutoff, and the accepted
+       count equals the written count. The truncation flag stays clear
+       although stubs are missing.
+     - With its accepted count, each group sends a dropped bit per sector and
+       cycle, and the merge sets the frame's truncation flag from it.
+     - ``test=group_burst``
+   * - R4
+     - serious
+     - A ``frame_sync`` pulse one cycle late, or 100 cycles early, closed the
+       frame in progress. The next header then waited for the previous drain
+       and left 155 to 255 cycles late, beyond the 13-cycle limit. A very
+       short frame also let the next frame's stubs into a bank that was still
+       filling.
+     - A frame is never shorter than 256 cycles. A pulse in any other cycle
+       c of a frame is counted as a sync error, and the next frame starts at
+       c+256. A missing pulse is counted and the frame still ends after 256
+       cycles.
+     - ``test=sync`` (early, late and missing pulses, with the header latency
+       checked)
+   * - R5
+     - serious
+     - After a core reset alone in mid-traffic, or after one spurious pulse,
+       the frame number restarts while the links carry the old sequence.
+       Every later stub fails the tag check and every header has a count of
+       0, for good.
+     - The first frame after a reset or a sync error is an acquire frame. Its
+       frame number takes the tag vote of its window, a resync is counted,
+       and checking starts with the next frame.
+     - ``test=core_reset`` (stubs accepted again after the reset),
+       ``test=sync``
+   * - R6
+     - serious
+     - ``cfg_rst_n`` falls 0.5 ns before a ``core_clk`` edge and clears the
+       link table flops asynchronously while the core's route register
+       samples them. A stub can go to a half-cleared sector, or a valid bit
+       can go metastable and corrupt a group queue pointer. A core reset can
+       also tear a counter that the cfg side is reading. The clock-domain
+       crossing check does not judge reset crossings.
+     - Registers that the other domain reads have no asynchronous reset and
+       are cleared on their own clock. The cfg side learns of a core reset
+       through a synchronizer and answers core register accesses with SLVERR.
+     - ``test=core_reset``, ``test=cfg_reset``
+   * - R7
+     - minor
+     - The locked ceiling of 210,000 cells, with the size ratio of 1.5, lets
+       a synthesis of up to 315,000 cells pass the size check. That is about
+       twice what sign-off handles in one level at 130 nm.
+     - None in the locked limits. The ceiling is twice the estimate because
+       synthesis settings alone move the count by half. ``BUFFER_DEPTH`` is
+       set from the first synthesis's cell count.
+     - Cell count of the first synthesis (not run yet)
+   * - R8
+     - minor
+     - The plan gave the SRAM hold time as 0.85 ns. Data hold is 0.94 ns at
+       the slow corner for the usual slews (up to 1.08 ns) and 0.36 ns at the
+       fast one. Each address and data input needs about 0.6 ns of added
+       delay, about 640 delay cells and 10,400 um2 in the channels.
+     - The hold figures were corrected, and the delay cells are counted in the
+       channel height.
+     - Hold slack at the SRAM pins at both corners in the placement run and
+       the sign-off run (both not run yet)
+   * - R9
+     - serious
+     - ``frame_sync`` comes early. The frame after the sync error takes its
+       number from the vote, and its low bit can equal that of the frame
+       before. Because the bank and the entries' frame bit followed the frame
+       number, two successive frames use the same bank. The new frame's
+       stubs are written into the bank that is still draining, and one
+       frame's discard removes the other's entries.
+     - A bank bit toggles at every frame start, whatever the frame number. It
+       selects the bank, marks queue entries and names the closed state.
+     - ``test=sync``
+   * - R10
+     - serious
+     - After a core reset, the frame number was taken once from the first
+       valid words. If that first word carries a bad tag, the number is wrong,
+       every later word fails the tag check, and nothing starts another
+       resync. The router drops every stub for good.
+     - Every frame votes over the valid words at positions 0 to 63. An acquire
+       frame takes the vote. A checked frame takes it too when more window
+       words fail the check than pass it, and it checks words from position
+       80 on against the new value. One bad tag costs one stub, and a source
+       that has slipped costs at most 80 cycles of one frame.
+     - ``test=tags``, ``test=core_reset``
+   * - R11
+     - serious
+     - Links 2 and 9 both map module 5 to sector 3. The output word carried
+       the layer and copy flag in bits [31:28], so the receiver gets two
+       stubs of module 5 and cannot tell which link either came from, because
+       module indices are local to a link.
+     - Bits [31:28] of the output word carry the link number. The layer
+       travels beside the stub only as far as the merge.
+     - ``test=overlap``, ``test=random``
+   * - R12
+     - serious
+     - Shared registers were cleared on their own clock from a reset that
+       asserts asynchronously. When ``cfg_rst_n`` falls just before a
+       ``cfg_clk`` edge, some table flops clear at that edge and others at
+       the next, and for one cycle the core can read an entry whose valid bit
+       is set and whose sector is already cleared.
+     - The clear comes from a two-flop synchronizer without asynchronous reset,
+       so both of its edges are timed and every bit clears at the same edge.
+       The logic that writes those registers is held by the same clear.
+     - ``test=cfg_reset``, ``test=core_reset``, ``test=registers``
+   * - R13
+     - serious
+     - The chip delivers ``cfg_clk`` 80 ps after ``core_clk``. A path from a
+       link table entry to a route register with 50 ps of hold slack passes
+       the block's sign-off, which assumes aligned pins, and fails in
+       silicon.
+     - The integration notes allow at most 100 ps between the two clock pins,
+       and the constraints add 100 ps to the setup and hold uncertainty of
+       every path between the clocks.
+     - SDC uncertainty between ``core_clk`` and ``cfg_clk``

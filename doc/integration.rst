@@ -1,0 +1,148 @@
+Stub router integration notes
+=============================
+
+The stub router is a hard block of one flat level, ``stub_router``, placed
+between the link receivers on its west side and the output serializers on its
+east side. Its outline is fixed from the first synthesis and given by the
+LEF.
+
+Clocks
+------
+
+=============  =========  ==========  ====================================================
+Pin            Frequency  Period      Requirement
+=============  =========  ==========  ====================================================
+``core_clk``   155 MHz    6.45 ns     Free-running whenever either reset is low
+``cfg_clk``    77.5 MHz   12.9 ns     ``core_clk`` divided by two, rising edges aligned
+                                      with every other ``core_clk`` rising edge
+=============  =========  ==========  ====================================================
+
+The block times every path between the two clocks as synchronous, so you must
+keep the skew between the ``core_clk`` and ``cfg_clk`` pins within 100 ps,
+either way, at every corner. The block's constraints add these 100 ps to the
+uncertainty of every path between the clocks, and a larger skew is not
+covered by its sign-off. There is no asynchronous clock crossing inside the
+block.
+
+Both clocks must run while a reset pin is low, because the registers that the
+other domain reads are cleared synchronously.
+
+Resets
+------
+
+Both resets are active low and can be asserted at any time, with no relation
+to either clock. Each is released inside the block through its own
+synchronizer, so the chip needs no timing on the release. The block's logic
+runs from the second rising edge of its clock after the pin rises.
+
+==============  ========  ============================================  ============================================
+Pin             Domain    Clears                                        While low
+==============  ========  ============================================  ============================================
+``core_rst_n``  core_clk  Datapath, frame state, core counters,         Sector ports idle, link words ignored,
+                          FRAME_STATUS                                  AXI accesses to core registers end in SLVERR
+``cfg_rst_n``   cfg_clk   AXI slave, link tables (all invalid),         AXI ready and valid outputs low, every stub
+                          LINK_ENABLE (all enabled), SECTOR_CONTROL     dropped as unmapped
+                          (cap 240)
+==============  ========  ============================================  ============================================
+
+A core reset keeps the link tables, LINK_ENABLE and SECTOR_CONTROL. A
+configuration reset leaves the datapath running. After a core reset the block
+waits for the first ``frame_sync`` pulse before it accepts stubs.
+
+Hold a reset pin low for at least three ``cfg_clk`` cycles (38.7 ns). The
+clears are taken from the pins by two-flop synchronizers, and the cfg side
+sees a core reset only through a synchronizer of its own on ``cfg_clk``, so a
+shorter pulse can be missed by part of the block. At power-up, keep both
+pins low until both clocks run.
+
+Scan
+----
+
+===================  ================================================  ============  ============
+Port                 Function                                          ``func``      ``shift``
+===================  ================================================  ============  ============
+``scan_en``          Shift enable and test enable of every clock gate  0             1
+``scan_mode``        Bypass of the reset synchronizers                 0             1
+``scan_in[31:0]``    Chain inputs                                      unused        shifted in
+``scan_out[31:0]``   Chain outputs                                     unused        shifted out
+===================  ================================================  ============  ============
+
+In ``shift`` both clock pins must receive the same 25 MHz clock (40 ns) in
+phase, so the divider that makes ``cfg_clk`` must be bypassed in scan mode.
+With ``scan_mode`` high the reset pins reach the flops directly, so hold both
+resets high while you shift. The scan ports are constrained with 10 ns of the
+40 ns period outside the block on each side. The ``cfg_clk`` flops have
+chains of their own. The split of the 32 chains between the clocks and their
+lengths are set when the chains are stitched after placement.
+
+Pins and port timing
+--------------------
+
+=======  ==================================================  ======  ========
+Edge     Ports                                               Pins    Layer
+=======  ==================================================  ======  ========
+West     ``link_data``, ``link_valid``, link 0 at the south  528     Metal3
+East     ``sector_data``, ``sector_valid``, ``sector_sof``,  272     Metal3
+         each sector at its SRAM channel, sector 0 at the
+         south
+North    ``axi_*``                                           106     Metal2
+South    ``frame_sync``, clocks, resets, ``scan_*``, at the  71      Metal2
+         middle of the edge
+=======  ==================================================  ======  ========
+
+=============================================  ==========  ======================
+Ports                                          Clock       Budget
+=============================================  ==========  ======================
+``link_data``, ``link_valid``                  core_clk    2.6 ns input delay
+``frame_sync``                                 core_clk    3.2 ns input delay
+``sector_data``, ``sector_valid``,             core_clk    2.9 ns output delay
+``sector_sof``
+``axi_*`` inputs                               cfg_clk     6.5 ns input delay
+``axi_*`` outputs                              cfg_clk     6.5 ns output delay
+=============================================  ==========  ======================
+
+The budgets count from the mean arrival of the clock at the block's
+registers. Every input is assumed to be driven by ``sg13g2_buf_4`` and every
+output to load 10 fF. Every functional port has a flop at its pin.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. The SRAM supplies ``VDD!`` and
+``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``. The block's supply
+pins are its vertical TopMetal1 straps, which run over the full height of the
+block. The chip feeds them with horizontal TopMetal2 straps, with a via at
+every crossing.
+
+The block's drop analysis assumes chip TopMetal2 straps of each net at a
+pitch of 200 um, and feeds the block only at those crossings. At that pitch
+no point of a TopMetal1 strap is more than 100 um from a feed, and the
+block's drop is set by its lower layers. A chip grid with a wider pitch is
+not covered by the block's analysis.
+
+The specification's static drop limit of 3% per rail, at the sustained
+workload's activity, covers the whole path from the chip's supply to every
+cell in the block. The block takes 2% from the feed points to its cells, and
+the chip grid must keep its own drop to the feed points within the remaining
+1%.
+
+Over the block, Metal1 to Metal5 and TopMetal1 are the block's. Only
+TopMetal2 is free for the chip.
+
+Hand-off views
+--------------
+
+=========  =================================================================
+View       Contents
+=========  =================================================================
+GDS        Full layout, with the cells and SRAMs merged
+LEF        Abstract: outline, pins, and obstructions from Metal1 to TopMetal1
+Liberty    Timing model of the ports at the slow and fast corners
+Netlist    Verilog netlist of the routed block, with the scan chains stitched
+SPEF       Parasitics extracted from the routed block
+SDC        Constraints of the ``func`` and ``shift`` modes
+=========  =================================================================
+
+``make handoff`` writes these views into ``build/handoff/``, for the base
+revision and for the ECO revision. They are built by the flow's later stages
+(routing, extraction and the GDS merge) and are not available yet.

@@ -1,0 +1,376 @@
+Stub router plan
+================
+
+The stub router sorts the stubs of sixteen input links by detector sector and
+sends each sector's frame on its own port. Stubs enter on the west edge, pass
+through the link inputs, the four group switches and the eight sector merges,
+are stored in one SRAM bank per sector and frame, and leave on the east edge
+behind a header word. The block runs on ``core_clk`` at 155 MHz in IHP SG13G2,
+with configuration on ``cfg_clk``, and is built as one flat level,
+``stub_router``, with sixteen SRAM macros.
+
+The behaviour is defined in the Stub router specification and the ports and
+registers in the Stub router interface description. This plan covers how the
+block is built. Figures marked as estimates rest on the size estimate below,
+and the first synthesis replaces them.
+
+Units
+-----
+
+=================  ==========  ========  ====================================================
+Module             Copies      Clock     Contents
+=================  ==========  ========  ====================================================
+link_input         16          core      Input register at the pins, tag check, table
+                                         lookup, route register, four link counters
+link_table         16          cfg       Sixteen 8-bit entries, written by the register file
+                                         and read by its link input
+group_switch       4           core      Eight group queues of ``BUFFER_DEPTH`` entries, each
+                                         with four write ports, and a credit count per sector
+transport_stage    64          core      One register each way, two stages between every
+                                         group and every sector
+sector_merge       8           core      Four merge queues of eight entries, grant, cutoff
+                                         and cap rules, header count and flag
+sector_bank        8           core      Two ``bank_sram``, fill and drain addresses
+bank_sram          16          core      Input registers, one
+                                         ``RM_IHPSG13_1P_256x32_c2_bm_bist``, capture flops
+output_formatter   8           core      Header word, then the frame's stubs, into the
+                                         port's output register
+frame_scheduler    1           core      Frame position, bank bit, frame number, tag vote
+                                         and frame events
+axi_slave          1           cfg       AXI4-Lite slave
+register_file      1           cfg       Control registers, table writes, pipelined reads
+                                         of the core counters
+event_counter      99          core      One per counter of the register map
+clock_gate         many        both      ``sg13g2_slgcp_1`` with ``scan_en`` on its test
+                                         enable
+reset_sync         2           both      Asynchronous reset, one per domain
+clear_sync         2           both      Synchronous clear, one per domain
+bit_sync           1           cfg       Core reset state for STATUS bit 0
+=================  ==========  ========  ====================================================
+
+Each of the 32 group and sector pairs has two ``transport_stage`` instances.
+The first sits next to the group and holds the first forward and the second
+backward register. The second sits mid-way and holds the other two.
+
+Sizing
+------
+
+Size estimate
+~~~~~~~~~~~~~
+
+======================================  ===============  ===============  ===============
+Units                                   Flops, depth 8   Cells, depth 8   Cells, depth 2
+======================================  ===============  ===============  ===============
+16 ``link_input`` with tables           4,300            14,000           14,000
+4 ``group_switch``                      8,500            34,000           11,000
+Transport registers                     2,200            2,500            2,500
+8 ``sector_merge``                      8,500            25,000           25,000
+8 ``sector_bank`` and formatters        2,000            8,000            8,000
+Scheduler, AXI, registers, gates        1,800            13,000           12,000
+Total                                   27,300           96,500           72,500
+======================================  ===============  ===============  ===============
+
+Flops dominate the area. About 27,000 scan flops of about 63 um2 and 70,000
+other cells of about 9 um2 give about 2.35 mm2 of cells at depth 8.
+
+Group queues
+~~~~~~~~~~~~
+
+``BUFFER_DEPTH`` sets the depth of the 32 group queues and nothing else. It
+is planned at 8, and any value from 2 to 12 is accepted. An entry holds 34
+bits (stub bits [27:0], the link's position in its group, the layer and the
+bank bit), so each step of depth adds 32 x 34 = 1,088 scan flops and the
+write selection of their four ports. From the group switch figures above,
+one step costs about (34,000 - 11,000) / 6 = 3,800 cells and 0.093 mm2 of
+cell area.
+
+==============  =====================  ===========================
+BUFFER_DEPTH    Cells (estimate)       Cell area (estimate)
+==============  =====================  ===========================
+2               72,500                 1.79 mm2
+8               96,500                 2.35 mm2
+12              112,000                2.72 mm2
+==============  =====================  ===========================
+
+Every depth fits the 150,000 cells that sign-off handles in one level at
+130 nm. The depth does not change the output rate, which the merge queues
+set. A group queue takes up to four stubs per cycle and gives one, so it
+absorbs a burst of all four links to one sector for about ``BUFFER_DEPTH``/3
+cycles, and a shallower queue only drops more stubs in such bursts. After the
+first synthesis, ``BUFFER_DEPTH`` is set to the value whose cell count comes
+nearest the requirements' 105,000 cells.
+
+Merge queues
+~~~~~~~~~~~~
+
+A merge queue must cover the credit round trip, so that one group alone can
+feed its sector one stub per cycle at any ``BUFFER_DEPTH``. A credit spent in
+cycle m comes back into use in cycle m+6:
+
+=========  ======================================================
+Cycle      Step
+=========  ======================================================
+m          The group sends its head and spends a credit
+m+1        First forward register, next to the group
+m+2        Second forward register, mid-way
+m+3        Entry in the merge queue, granted, credit returned
+m+4        First backward register, mid-way
+m+5        Second backward register, next to the group
+m+6        The credit is spent again
+=========  ======================================================
+
+Six entries therefore just sustain one stub per cycle. The queue holds eight,
+which leaves a spare at every depth. Had it followed ``BUFFER_DEPTH``, a
+depth of 2 would carry one stub every three cycles, about 85 per frame
+against the cap of 240.
+
+Frame timing
+------------
+
+Cutoff and header
+~~~~~~~~~~~~~~~~~
+
+Let t be a frame's last input cycle. The header must be on the sector port
+in cycle t+13, the specification's limit, so the output register is loaded at
+the edge that ends t+12 and the count must be final in t+12. The last grant
+for the frame is therefore in t+11. The frame's last stubs reach the merge
+queues in t+6 at the earliest, which leaves six grant cycles, t+6 to t+11,
+after the last stub can arrive. A register added anywhere between the pins
+and the merge takes one of these cycles, and a register added after the merge
+moves the cutoff earlier. Long wires on this path are solved by placement,
+not by pipelining.
+
+Drain
+~~~~~
+
+The last grant of a frame is written at the edge that ends t+12, and the
+drain reads address 0 at the edge that ends t+13. Each read word is captured
+at the SRAM pins one edge later and loaded into the output register at the
+next, so stub i is on the port in cycle t+16+i. A bank holding 240 stubs is
+last read at the edge that ends t+252, and its last stub leaves in t+255.
+
+The same bank is next used by the frame after next. The next frame lasts at
+least 256 cycles, so the frame after next starts in t+257 at the earliest,
+its first stubs reach the merge in t+263, and the first of them is written
+at the edge that ends t+264. The last read comes 12 edges earlier, so a bank
+is never written while it drains, and the single port of the SRAM needs no
+arbitration between reads and writes.
+
+Cap
+~~~
+
+The cap of 240 stubs per sector and frame keeps every drain inside the next
+frame. The last read, at the edge that ends t+12+cap, must come before the
+first write of the frame after next at t+264, so the cap can be at most 251.
+The last stub, in t+15+cap, must leave before the next header in t+269, so it
+can be at most 253. A full drain of 256 stubs can never fit, because the 13
+cycles of header latency and the three cycles of read pipeline fall inside
+the next frame. With eight sectors, the cap gives at most 1,920 stubs per
+frame out of the 4,096 that sixteen links can offer.
+
+Reopen
+~~~~~~
+
+A frame's bank state is cleared at the edge that ends t+20. The groups see
+the closed state two cycles after the merge sets it in t+12, and discard
+their last entries of the frame in t+14. Stubs still in transport are
+discarded at the merge queue write by t+15, and the group's discard count
+reaches the merge and is applied at the end of t+16. The reopen comes four
+cycles after that and long before the frame after next arrives in t+263.
+
+Floorplan
+---------
+
+SRAM array
+~~~~~~~~~~
+
+The sixteen SRAMs (416.64 x 118.78 um, 0.0495 mm2 each) stand in two columns
+at the east edge, bank 0 to the west and bank 1 to the east, and in eight
+rows, sector 0 at the south. Every signal pin of the SRAM is on its bottom
+edge. The rows pair up across a shared channel, sectors 0 and 1, 2 and 3, and
+so on. The lower row of each pair (the even sector) is mirrored about the x
+axis (MX) so that both rows face the channel, and the upper row is placed R0.
+Neighbouring pairs meet back to back, halo to halo. No SRAM is rotated.
+
+Every SRAM has a halo of at least 10 um. Its final width is set from the
+congestion at the SRAM pins in the first global route. Each extra micrometre
+of halo takes about 0.02 mm2.
+
+Channels
+~~~~~~~~
+
+A channel holds the bank controllers, capture flops and formatters of its two
+sectors, the hold delay cells of its four SRAMs and their tie cells. It is a
+placement region that excludes every other cell, so the switch and transport
+logic stays out of the space that the SRAM pins need, and only one write
+stream per sector enters it. The channel rows are filled to 45%, below the
+block's 58%, because the pins of four SRAMs escape through every channel and
+the delay cells are added there after the clock tree.
+
+The channel height follows from its contents. From the size estimate, a
+sector's bank controller, SRAM registers and formatter take about 250 scan
+flops and 750 other cells (2,000 flops and 8,000 cells over eight
+sectors). The hold delay cells are 640 ``sg13g2_dlygate4sd3_1``
+of 16.3 um2, one on each of the 40 address and data inputs of every SRAM, or
+160 per channel. Each SRAM has 110 inputs tied to a constant (A_DLY, A_BM and
+the BIST inputs), each with its own tie cell of 7.3 um2.
+
+================================  ==================================  ============
+Contents of one channel           Arithmetic                          Area
+================================  ==================================  ============
+Two sectors' logic                2 x (250 x 63 + 750 x 9) um2        45,000 um2
+Hold delay cells                  160 x 16.3 um2                      2,600 um2
+Tie cells                         4 x 110 x 7.3 um2                   3,200 um2
+Total                                                                 50,800 um2
+================================  ==================================  ============
+
+The channel runs the length of two SRAMs and three halos, 2 x 416.64 + 3 x 10
+= 863 um. At 45%, its rows need 50,800 / (0.45 x 863) = 131 um, so the
+channel is about 130 um high. With the halos of the two rows that face it,
+the pin edges of a pair stand about 151 um apart. The flow takes the same
+steps on the synthesized netlist and rounds the result up to whole cell
+rows.
+
+Merges and transport
+~~~~~~~~~~~~~~~~~~~~
+
+Each sector merge is kept at the west mouth of its channel, the lower sector
+of a pair to the south of the channel's middle and the upper one to the
+north. Its region is sized for its cells at 65% and may be shared with other
+logic. The arbitration loop and the write address then stay in one cluster,
+and only the write stream crosses into the channel. The link inputs form a
+column along the west edge in link order, link 0 at the south, and each group
+switch sits beside its four links. The second transport register of every
+group and sector pair is placed mid-way between them.
+
+Outline
+~~~~~~~
+
+The outline follows from the 58% utilization, which is taken over the area
+that the SRAMs and their halos leave free. With the estimate of about
+2.35 mm2 of scan-inserted cells, the outline is estimated as follows:
+
+==================================  ===========================================  ============
+Item                                Arithmetic                                   Area
+==================================  ===========================================  ============
+Free area                           2.35 mm2 / 0.58                              4.05 mm2
+SRAMs                               16 x 0.0495 mm2                              0.79 mm2
+Halos                               16 x (436.64 x 138.78 - 49,488) um2,         0.15 mm2
+                                    less the parts outside the core
+Core                                                                             4.99 mm2
+==================================  ===========================================  ============
+
+The core is as high as the SRAM stack, which is four pairs of
+2 x 118.78 + 151 um and three back-to-back gaps of 20 um, about 1,615 um. Its width is then
+4.99 mm2 / 1.615 mm, about 3,090 um, so the block is nearly twice as wide as
+it is high. The outline is fixed from the measured area of the first
+synthesis, with the same arithmetic, and never grows after RTL freeze.
+
+Pins
+~~~~
+
+=======  ==============================================  ======  ========  ===================================================
+Edge     Ports                                           Pins    Layer     Placement
+=======  ==============================================  ======  ========  ===================================================
+West     ``link_data``, ``link_valid``                   528     Metal3    Link i in the i-th sixteenth of the height,
+                                                                           link 0 at the south
+East     ``sector_data``, ``sector_valid``,              272     Metal3    Each sector's 34 pins at its channel, the lower
+         ``sector_sof``                                                    sector of a pair in the channel's south half
+North    ``axi_*``                                       106     Metal2    x from 600 to 1,300 um on a 2,870 um outline,
+                                                                           scaled to the real width
+South    ``frame_sync``, clocks, resets, ``scan_*``      71      Metal2    A 240 um span at the middle of the edge
+=======  ==============================================  ======  ========  ===================================================
+
+Pins use the lowest horizontal signal layer on the west and east edges and
+the lowest vertical one on the north and south edges, two tracks apart at
+least.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on Metal1 to Metal5 and on nothing above. The grid uses
+Metal1 rails along the cell rows, horizontal Metal5 straps over the SRAMs
+that cross their Metal4 supply pins, and vertical TopMetal1 straps over the
+whole block, which carry the block's supply pins. TopMetal2 belongs to the
+chip. Note that Metal5 is the only signal layer over the SRAMs, because they
+block Metal1 to Metal4, so the Metal5 straps there are kept narrow.
+
+Clocking
+--------
+
+Clocks
+~~~~~~
+
+=============  ========  ===============================================
+Clock          Period    Sinks
+=============  ========  ===============================================
+``core_clk``   6.45 ns   Datapath, SRAMs, counters, frame scheduler
+``cfg_clk``    12.9 ns   AXI slave, register file, link tables
+=============  ========  ===============================================
+
+The chip delivers ``cfg_clk`` with its rising edges aligned to every other
+``core_clk`` rising edge, so paths between the clocks are timed as
+synchronous. The ``cfg_clk`` tree is balanced to the mean insertion delay of
+the ``core_clk`` tree. The 100 ps that the two clock pins may differ by is
+added to the uncertainty of every path between the clocks, which gives
+0.3 ns for setup and 0.15 ns for hold.
+
+SRAM read and write timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the SRAM gives its read data 5.13 to 5.26 ns after its
+clock. Of the 6.45 ns period, 6.45 - 5.26 - 0.20 = 0.99 ns is left for the
+wire, the capture flop's setup time and any lateness of the SRAM clock. The
+capture flops are therefore placed at the SRAM pins with no logic before
+them, and the clock tree must reach the SRAM clock pins no later than the
+capture flops.
+
+Data hold at the SRAM inputs is 0.94 ns at the slow corner for the usual
+slews (up to 1.08 ns) and 0.36 ns at the fast corner, and address hold is
+0.85 ns and 0.34 ns. A flop at the pins gives about 0.4 ns, so each address
+and data input needs about 0.6 ns of added delay at the slow corner, about
+one ``sg13g2_dlygate4sd3_1``. Note that the SRAM's hold requirement is
+largest at the slow corner, so hold at these pins is repaired and checked at
+both corners, not only at the fast one.
+
+Resets and clears
+~~~~~~~~~~~~~~~~~
+
+Each domain has one ``reset_sync`` and one ``clear_sync``, both fed from the
+domain's reset pin. The ``reset_sync`` resets the logic that only its own
+domain reads. It asserts asynchronously, releases at the second rising edge
+after the pin rises and is bypassed when ``scan_mode`` is high. Its output is
+buffered to its sinks like any other net, and recovery and removal are timed
+from it. The wire from each reset pin is bounded to one ``core_clk`` period.
+
+The ``clear_sync`` is a two-flop synchronizer without reset. Its clear resets
+the registers that the other domain reads (link tables, link enables, the
+sector control register, counters and frame status), and it holds the logic
+that writes them. Because both edges of the clear are timed, every one of
+these registers clears at the same edge, and the other domain never samples a
+half-cleared value. Use only one ``clear_sync`` per domain, because two
+synchronizers on the same pin can resolve one edge a cycle apart.
+
+The cfg side learns that the core is in reset through a ``bit_sync`` on
+``cfg_clk``, which samples the core clear. Its output is STATUS bit 0 and
+turns core register accesses into SLVERR.
+
+Clock gates
+~~~~~~~~~~~
+
+Every register group with a load enable (queue entries, table entries,
+counters, SRAM input and capture registers) is clocked through a
+``clock_gate``, which wraps the kit's ``sg13g2_slgcp_1``. Its test enable is
+``scan_en``, so every gate is open during shift.
+
+Scan
+~~~~
+
+Every register is a scan flop. The RTL leaves the chains open and ties
+``scan_out`` low. After the floorplan the flow replaces every flop with its
+scan twin, and after global placement it stitches 32 chains by location,
+from ``scan_in[31:0]`` to ``scan_out[31:0]``. The ``cfg_clk`` flops have
+chains of their own, so that no chain changes clock, and the chains are
+shared between the clocks so that the longest one is as short as possible. The modes are ``func`` and ``shift``.
+In ``shift`` both clocks run at 40 ns (25 MHz) in phase, ``scan_en`` is high,
+and ``scan_mode`` is high so that the reset pins reach the flops directly.
