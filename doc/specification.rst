@@ -219,8 +219,9 @@ the sector's closed state for both banks. A credit returned by the merge in
 cycle k can be spent by the group in cycle k+3, and the group's closed state
 in cycle m is the merge's closed state of cycle m-2. Credits are returned in
 the cycle of the grant, discard or queue-write discard that frees them. A
-credit spent in cycle m comes back into use in cycle m+6 at the earliest, so
-eight credits let one group feed a sector at one stub per cycle.
+credit spent in cycle m on a word that is granted comes back into use in
+cycle m+6 at the earliest (m+5 when the word is discarded at the merge queue
+write), so eight credits let one group feed a sector at one stub per cycle.
 
 Sector merge
 ------------
@@ -355,8 +356,8 @@ Sizing
 ------
 
 ``BUFFER_DEPTH`` sets the group queues only, between 2 and 12. The merge
-queues hold eight entries at any depth. A credit spent in cycle m is usable
-again in cycle m+6 (section Transport), so six credits keep one group at one
+queues hold eight entries at any depth. A credit spent in cycle m on a granted word is
+usable again in cycle m+6 (section Transport), so six credits keep one group at one
 stub per cycle. Eight leave two spare, and keep the count a power of two.
 
 Internal timing
