@@ -91,7 +91,7 @@ it is at the west pins. A frame's position counts from 0 in its first cycle.
   frame starts at c+256, and the next frame is an acquire frame. Every
   misplaced pulse lengthens the frame again. A frame is therefore never
   shorter than 256 cycles, and it ends 256 cycles after its last misplaced
-  pulse. The frame position stops counting at 511.
+  pulse. The frame position stops counting at 127, as no rule needs more.
 * Every new frame toggles the bank bit and increments the 8-bit frame number.
   The bank bit, not the frame number, selects the SRAM bank, marks queue
   entries and names the closed state. Two successive frames therefore never
@@ -311,7 +311,8 @@ rises.
 
 Core reset alone clears the datapath, the frame state and the core counters,
 keeps the link tables, enables and sector control register, holds the sector
-ports idle and ignores link words. AXI accesses to core-domain registers
+ports idle and ignores link words. Frames in progress are lost: they get no
+cutoff, header or reopen. AXI accesses to core-domain registers
 then end with SLVERR. After release the core waits for the first
 ``frame_sync`` pulse, and the first frame is an acquire frame.
 
