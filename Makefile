@@ -1,0 +1,76 @@
+# Stub router build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+# Layout runs on eight threads, because the machine is shared and results
+# repeat exactly only at a fixed thread count
+PNR_THREADS = 8
+
+include tools/tools.mk
+
+BUILD = build
+DESIGN = stub_router
+SDC = constraints/stub_router.sdc
+FLOW_COMMON = flow/settings.tcl flow/common.tcl
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
+CHECK = openroad -exit
+
+export PNR_THREADS SYNTH_NETLIST
+
+# Layout stages in order, each with the files it reads
+LAYOUT_STAGES = floorplan scan_swap pdn global_place scan_stitch place
+floorplan_inputs = $(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl $(FLOW_COMMON)
+scan_swap_inputs = $(BUILD)/floorplan/$(DESIGN).odb $(SDC) flow/scan_swap.tcl $(FLOW_COMMON)
+pdn_inputs = $(BUILD)/scan_swap/$(DESIGN).odb $(SDC) flow/pdn.tcl $(FLOW_COMMON)
+global_place_inputs = $(BUILD)/pdn/$(DESIGN).odb $(SDC) flow/global_place.tcl $(FLOW_COMMON)
+scan_stitch_inputs = $(BUILD)/global_place/$(DESIGN).odb $(SDC) flow/scan_stitch.tcl $(FLOW_COMMON)
+place_inputs = $(BUILD)/scan_stitch/$(DESIGN).odb $(SDC) flow/place.tcl $(FLOW_COMMON)
+picture_inputs = $(BUILD)/place/$(DESIGN).def flow/picture.tcl flow/settings.tcl
+
+.PHONY: place picture check-floorplan layout-hash clean-layout
+
+place: $(BUILD)/place/$(DESIGN).odb
+
+picture: $(BUILD)/place/$(DESIGN).png
+
+# Hash each stage's inputs
+# The hash file is rewritten only when the content of an input changes, so
+# a stage reruns after a real change and never for a touched file.
+define hash_rule
+$(BUILD)/$(1)/inputs.sha256: $$($(1)_inputs) layout-hash
+	@mkdir -p $$(@D)
+	@sha256sum $$($(1)_inputs) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+$(foreach stage,$(LAYOUT_STAGES) picture,$(eval $(call hash_rule,$(stage))))
+
+# Run a layout stage
+# The database goes first, so that a failed run leaves none behind.
+define stage_rule
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
+	@echo "$(1): starting with $(PNR_THREADS) threads"
+	@rm -f $$@
+	@start=$$$$(date +%s); \
+	 $(PNR) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log; status=$$$${PIPESTATUS[0]}; \
+	 echo "$(1): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/$(1).log; \
+	 test $$$$status -eq 0 && test -s $$@
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rule,$(stage))))
+
+$(BUILD)/place/$(DESIGN).def: $(BUILD)/place/$(DESIGN).odb
+
+# Draw the placed layout
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/picture/inputs.sha256
+	@rm -f $@
+	$(PICTURE) flow/picture.tcl 2>&1 | tee $(BUILD)/picture/picture.log
+	@test -s $@
+
+# Check the placed layout against the floorplan and scan plan
+check-floorplan: $(BUILD)/place/$(DESIGN).def
+	$(CHECK) scripts/check_floorplan.tcl
+
+layout-hash:
+
+clean-layout:
+	rm -rf $(addprefix $(BUILD)/,$(LAYOUT_STAGES) picture)

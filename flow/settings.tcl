@@ -1,0 +1,130 @@
+# Stub router layout settings
+
+# Design
+set DESIGN_NAME stub_router
+set SYNTH_NETLIST [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/stub_router.v"}]
+set SDC_FILE constraints/stub_router.sdc
+set RESULTS_DIR build
+
+# Kit views
+# The cell and technology LEFs are the flow platform's, which sign-off reads
+# too. The SRAM comes from the kit, because the platform does not carry it.
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set SRAM_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set SRAM_MASTER RM_IHPSG13_1P_256x32_c2_bm_bist
+set TECH_LEF $PLATFORM_DIR/lef/sg13g2_tech.lef
+set SC_LEF $PLATFORM_DIR/lef/sg13g2_stdcell.lef
+set ADDITIONAL_LEFS [list $SRAM_DIR/lef/$SRAM_MASTER.lef]
+set SLOW_LIB_FILES [list \
+  $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $SRAM_DIR/lib/${SRAM_MASTER}_slow_1p08V_125C.lib]
+set SET_RC_TCL $PLATFORM_DIR/setRC.tcl
+set PLACE_SITE CoreSite
+set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set TIEHI_CELL_AND_PORT {sg13g2_tiehi L_HI}
+set TIELO_CELL_AND_PORT {sg13g2_tielo L_LO}
+
+# Threads
+set NUM_CORES [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
+
+# Floorplan: outline
+# The aspect ratio (height over width) is the plan's first outline, 1810 by
+# 2870 um.
+set CORE_UTILIZATION 58
+set CORE_ASPECT_RATIO 0.63
+set CORE_MARGIN_X 4.80
+set CORE_MARGIN_Y 3.78
+
+# Floorplan: macros
+set MACRO_PLACE_HALO 10.0
+set SECTORS 8
+set BANKS 2
+
+# Floorplan: channels
+# Channel rows are filled to 45 %, below the block's 58 %, because the pins of
+# four SRAMs escape through every channel and the hold delay cells of their
+# inputs are added there after the clock tree.
+set CHANNEL_UTILIZATION 45
+set HOLD_DELAY_CELLS 640
+set HOLD_DELAY_MASTER sg13g2_dlygate4sd3_1
+set CHANNEL_MODULES {u_bank u_formatter}
+
+# Floorplan: SRAM pin registers, in the first rows beside each SRAM row
+set PIN_REGISTER_ROWS 6
+
+# Floorplan: merges at the channel mouths
+set MERGE_MODULE u_merge
+
+# Floorplan: pins
+# The north span of the AXI pins is given for the plan's 2870 um outline and
+# scales with the real width.
+set PLAN_WIDTH 2870.0
+set AXI_SPAN {600.0 1300.0}
+set SOUTH_PIN_SPAN 240.0
+set PIN_MIN_DISTANCE 2
+
+# Routing layers
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER Metal5
+set TOP_SUPPLY_LAYER TopMetal1
+
+# Tracks
+# Every layer up to Metal5 gets the cells' grid, 0.48 um across and 0.42 um
+# up, in place of the platform's tracks, which miss it.
+set TRACK_X_PITCH 0.48
+set TRACK_Y_PITCH 0.42
+set TOP_TRACKS {
+  TopMetal1 {1.64 2.28}
+  TopMetal2 {2.0 4.0}
+}
+
+# Scan
+set SCAN_CHAINS 32
+set SCAN_FLOP_MAP {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_1
+}
+set SCAN_ENABLE_PORT scan_en
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set SCAN_CFG_CLOCK cfg_clk
+set SCAN_OUT_BUFFER sg13g2_buf_2
+set SCAN_BIN_HEIGHT 60.0
+set SYNC_FIRST_STAGE_PATTERN {*stages\[0\]*}
+
+# Power grid
+set PDN_RAIL_WIDTH 0.44
+set PDN_TOP_WIDTH 2.2
+set PDN_TOP_PITCH 75.6
+set PDN_TOP_OFFSET 13.6
+set PDN_MACRO_WIDTH 2.0
+set PDN_MACRO_PITCH 20.0
+set PDN_MACRO_OFFSET 5.0
+
+# Placement
+# The kit allows 2.5 ns edges, over a third of the clock period, and the
+# repair leaves such edges on long nets. A slew margin of 60 % holds every
+# edge to about 1 ns.
+set PLACE_DENSITY 0.66
+set SLEW_MARGIN 60
+set DETAIL_PLACE_MAX_DISPLACEMENT {200 40}
+
+# Placement reports
+# Paths within 0.3 ns of failing are listed by unit too, because the clock
+# tree and extracted wires take about that much from them.
+set UNIT_REPORT_SLACK 0.3
+
+# Global routing
+# Metal2 and Metal3 carry the pin access of the cells and SRAMs. Keeping them
+# lightly loaded lets the detailed router finish in about half the time.
+set GLOBAL_ROUTE_ADJUSTMENTS {
+  Metal2 0.65
+  Metal3 0.5
+  Metal4 0.15
+  Metal5 0.15
+}
+
+# Picture
+set PICTURE_WIDTH 900
