@@ -234,7 +234,8 @@ keeps, for each bank bit b:
 * dropped[b], set by any dropped bit;
 * cut[b], set by the cutoff;
 * closed[b] = cut[b] or written[b] >= cap, where cap is the sector control
-  register's cap field (240 after reset, between 16 and 240).
+  register's cap field (240 after reset, between 16 and 240) as it stood in
+  the cycle before.
 
 The cap's lower bound keeps the two banks from being closed at once: a frame
 writes at most 14 stubs between its first grant (t+7 of the frame before) and
@@ -278,7 +279,8 @@ cut[b] are cleared.
 Sector bank
 -----------
 
-Bank b of sector s is SRAM ``u_bank[b]``, a single-port 256 x 32 memory. A
+Bank b of sector s is the SRAM ``g_sector[s].u_bank.g_bank[b].u_sram``, a
+single-port 256 x 32 memory. A
 grant in cycle k drives the write registers at the SRAM pins in cycle k+1, and
 the memory is written at the edge that ends k+1. The drain of the frame reads
 addresses 0 to count-1 at the edges that end t+13 to t+12+count. Each read

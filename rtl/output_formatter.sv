@@ -1,4 +1,8 @@
 // Output formatter
+//
+// The output register drives the sector pins: the header loaded in the
+// header cycle t+12 (on the pins in t+13), each stub loaded in the cycle in
+// which it leaves the bank's capture flop, and zeros when idle.
 
 module output_formatter
   import stub_router_pkg::*;
@@ -18,5 +22,30 @@ module output_formatter
   output logic sector_valid,
   output logic sector_sof
 );
+
+  // The other frame events are for the merge and the bank
+  logic unused_event_fields;
+  assign unused_event_fields = ^{frame_event.cutoff, frame_event.reopen, frame_event.bank,
+                                 frame_event.newest_bank};
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sector_data <= '0;
+      sector_valid <= 1'b0;
+      sector_sof <= 1'b0;
+    end else if (frame_event.header) begin
+      sector_data <= {frame_event.number, header_truncated, 15'd0, header_count};
+      sector_valid <= 1'b1;
+      sector_sof <= 1'b1;
+    end else if (stub_valid) begin
+      sector_data <= stub_data;
+      sector_valid <= 1'b1;
+      sector_sof <= 1'b0;
+    end else begin
+      sector_data <= '0;
+      sector_valid <= 1'b0;
+      sector_sof <= 1'b0;
+    end
+  end
 
 endmodule
