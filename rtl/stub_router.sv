@@ -3,7 +3,7 @@
 module stub_router
   import stub_router_pkg::*;
 #(
-  parameter int BUFFER_DEPTH = 8
+  parameter int BUFFER_DEPTH = 4
 ) (
   // Links and frame sync
   input  logic [511:0] link_data,
