@@ -13,7 +13,7 @@ RTL_PACKAGE = rtl/stub_router_pkg.sv
 RTL_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 
 # Synthesis
-BUFFER_DEPTH ?= 8
+BUFFER_DEPTH ?= $(shell sed -n "s/.*parameter int BUFFER_DEPTH = \([0-9]*\).*/\1/p" rtl/stub_router.sv)
 SYNTH_THREADS ?= 8
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
