@@ -74,3 +74,33 @@ layout-hash:
 
 clean-layout:
 	rm -rf $(addprefix $(BUILD)/,$(LAYOUT_STAGES) picture)
+
+# Reference model runs
+MODEL_DIR = $(BUILD)/model
+MODEL_DEPTHS = 2 8 12
+
+.PHONY: reference
+reference:
+	@mkdir -p $(MODEL_DIR)
+	verilator --binary --timing -j 4 --top-module model_tb --Mdir $(MODEL_DIR) \
+	  model/stub_router_model.sv model/model_tb.sv -o model_tb > $(MODEL_DIR)/build.log
+	@for depth in $(MODEL_DEPTHS); do \
+	  echo "reference: BUFFER_DEPTH $$depth"; \
+	  $(MODEL_DIR)/model_tb +depth=$$depth > $(MODEL_DIR)/depth_$$depth.log || exit 1; \
+	  grep -E "^FIGURE|passed" $(MODEL_DIR)/depth_$$depth.log; \
+	done
+
+# Sign-off checks run in CI
+SIGNOFF = signoff run signoff/$(DESIGN).toml -j 8
+SIGNOFF_FUNCTION = lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-early
+ci-function:
+	$(SIGNOFF) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+
+ci-early: $(BUILD)/place/$(DESIGN).def
+	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
+
+# Run every CI step, the layout at full size as far as the flow goes
+ci: reference ci-function place check-floorplan ci-early equiv
+	@echo "ci: every step passed"

@@ -115,12 +115,12 @@ set_output_delay {*}$cfg_outside -min 0.0 $axi_outputs
 # Scan chains
 # In shift a quarter of the 40 ns period lies outside the block on each side.
 # The port budgets above hold in shift too, far inside its period. In func the
-# scan ports carry nothing that is sampled, so they get no outside delay and
-# stay constrained without taking time from the core.
+# scan ports carry nothing that is sampled, so they get a small budget of
+# 1 ns that keeps them constrained without taking time from the core.
 if {$sdc_mode eq "shift"} {
   set scan_budget 10.0
 } else {
-  set scan_budget 0.0
+  set scan_budget 1.0
 }
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]

@@ -26,6 +26,18 @@ detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
 improve_placement
 check_placement -verbose
 
+# Repair again after legalization
+# Joining the channels moves cells by up to a channel's height, which
+# lengthens some nets that the first repair had buffered for shorter wires.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
+repair_design -slew_margin $SLEW_MARGIN
+set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $SETUP_REPAIR_MARGIN
+detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
+check_placement -verbose
+
 # Time at the slow corner
 estimate_parasitics -placement
 report_design_area

@@ -111,6 +111,10 @@ set PLACE_DENSITY 0.66
 set SLEW_MARGIN 60
 set DETAIL_PLACE_MAX_DISPLACEMENT {200 40}
 
+# Setup repair at placement aims 0.1 ns past the clock, because the clock
+# tree and extracted wires take about that much.
+set SETUP_REPAIR_MARGIN 0.1
+
 # Placement reports
 # Paths within 0.3 ns of failing are listed by unit too, because the clock
 # tree and extracted wires take about that much from them.

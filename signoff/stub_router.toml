@@ -25,7 +25,8 @@ stage = "layout"
 reason = "the scan chains are stitched by location after placement"
 
 # Shift mode keeps the functional port budgets, and the scan ports take a
-# quarter of the 40 ns shift period on each side.
+# quarter of the 40 ns shift period on each side. In func the scan ports
+# carry nothing that is sampled and get 1 ns.
 [[timing.port]]
 name = "link_*"
 modes = ["shift"]
@@ -56,5 +57,5 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
