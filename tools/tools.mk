@@ -93,4 +93,63 @@ equiv: $(SYNTH_NETLIST)
 	@cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml; status=$$?; \
 	 echo "equivalence: exit $$status"; test $$status = 0
 
+# Kit simulation models
+CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_SEED ?= 1
+SIM_OPTIONS = --seed $(SIM_SEED) -nospecify -DFUNCTIONAL
+
+# Scan shift through the placed netlist
+SCAN_SIM_DIR = build/scan_sim
+SCAN_CHAIN_ORDER = build/scan_stitch/scan_chains.txt
+PLACED_DB = build/place/stub_router.odb
+
+.PHONY: scan-shift four-state
+
+# The netlist and the chain lengths are taken afresh from the placed layout
+# on every run, and a stale layout is not rebuilt from here. Writing the
+# netlist needs a single thread.
+scan-shift: PNR_THREADS = 1
+scan-shift:
+	@test -s $(PLACED_DB) && test -s $(SCAN_CHAIN_ORDER) || { echo "scan-shift: no placed layout, run make place"; exit 1; }
+	@mkdir -p $(SCAN_SIM_DIR)
+	@echo "scan-shift: writing $(SCAN_SIM_DIR)/stub_router.v"
+	@$(PNR) tests/write_netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1 || { cat $(SCAN_SIM_DIR)/netlist.log; exit 1; }
+	@awk '!/^#/ { count[$$1]++ } \
+	  END { printf "localparam int CHAINS = %d;\nlocalparam int CHAIN_LENGTH [CHAINS] = %c{", length(count), 39; \
+	        for (c = 0; c < length(count); c++) printf "%s%d", (c ? ", " : ""), count[c]; print "};" }' \
+	  $(SCAN_CHAIN_ORDER) > $(SCAN_SIM_DIR)/scan_chains.svh
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_SIM_DIR)/stub_router.v tests/scan_shift_tb.sv > $(SCAN_SIM_DIR)/files.f
+	@echo "scan-shift: simulating"
+	@start=$$(date +%s); \
+	 $(SIM) -f $(SCAN_SIM_DIR)/files.f --top scan_shift_tb $(SIM_OPTIONS) +incdir+$(SCAN_SIM_DIR) \
+	   2>&1 | tee $(SCAN_SIM_DIR)/scan_shift.log; status=$${PIPESTATUS[0]}; \
+	 echo "scan-shift: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	 test $$status -eq 0 && grep -qx PASS $(SCAN_SIM_DIR)/scan_shift.log
+
+# Four-state reset run on the RTL and the synthesized netlist
+# The placed view, which make scan-shift writes, runs only on request
+# (FOUR_STATE_VIEWS="rtl netlist placed").
+FOUR_STATE_DIR = build/four_state
+FOUR_STATE_VIEWS ?= rtl netlist
+four_state_design_rtl = $(RTL_FILES)
+four_state_design_netlist = $(SYNTH_NETLIST)
+four_state_design_placed = $(SCAN_SIM_DIR)/stub_router.v
+
+four-state: $(SYNTH_NETLIST)
+	@mkdir -p $(FOUR_STATE_DIR)
+	@$(foreach view,$(FOUR_STATE_VIEWS),printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) \
+	   $(four_state_design_$(view)) tests/four_state_tb.sv > $(FOUR_STATE_DIR)/$(view).f;)
+	@failed=0; \
+	 for view in $(FOUR_STATE_VIEWS); do \
+	   echo "four-state: simulating the $$view view"; \
+	   start=$$(date +%s); \
+	   $(SIM) -f $(FOUR_STATE_DIR)/$$view.f --top four_state_tb $(SIM_OPTIONS) +view=$$view \
+	     2>&1 | tee $(FOUR_STATE_DIR)/$$view.log; status=$${PIPESTATUS[0]}; \
+	   echo "four-state: $$view exit $$status after $$(( $$(date +%s) - start )) s"; \
+	   test $$status -eq 0 && grep -qx PASS $(FOUR_STATE_DIR)/$$view.log || failed=1; \
+	 done; \
+	 test $$failed -eq 0
+
 .DEFAULT_GOAL := $(tools_default_goal)
