@@ -102,5 +102,5 @@ ci-early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
 # Run every CI step, the layout at full size as far as the flow goes
-ci: reference ci-function place check-floorplan ci-early equiv
+ci: reference ci-function four-state place check-floorplan scan-shift ci-early equiv
 	@echo "ci: every step passed"
