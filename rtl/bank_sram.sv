@@ -1,9 +1,4 @@
 // Bank SRAM
-//
-// One 256 x 32 single-port SRAM with a register set at its input pins and a
-// capture flop at its output pins. An access requested in cycle k is at the
-// pins in cycle k+1 and done at the edge that ends k+1; a read word is at
-// A_DOUT in cycle k+2 and in the capture flop (read_data) in cycle k+3.
 
 module bank_sram (
   input  logic core_clk,

@@ -1,8 +1,4 @@
 // Output formatter
-//
-// The output register drives the sector pins: the header loaded in the
-// header cycle t+12 (on the pins in t+13), each stub loaded in the cycle in
-// which it leaves the bank's capture flop, and zeros when idle.
 
 module output_formatter
   import stub_router_pkg::*;

@@ -1,9 +1,4 @@
 // Sector bank
-//
-// Two bank SRAMs, bank b in g_bank[b]. A grant in cycle k is written at the
-// edge that ends k+1. The drain of a frame starts in its header cycle t+12:
-// addresses 0 to count-1 are read at the edges that end t+13 to t+12+count,
-// and read word i leaves the capture flop in cycle t+15+i.
 
 module sector_bank
   import stub_router_pkg::*;

@@ -1,22 +1,4 @@
 // Sector merge
-//
-// Four merge queues, one per group, of MERGE_DEPTH entries each. One head
-// is granted per cycle and written to its bank at address written[b].
-//
-// Each queue is a ring of entries with a valid bit per entry and a one-hot
-// head position. Its entries form one contiguous run from the head: the
-// entries of the older bank, then those of the newer one. A discard clears
-// the valid bits of a closed bank, which leaves a contiguous run, and a new
-// entry goes right after the run that remains. Whether the head exists and
-// its bank are kept in registers of their own, so that the grant, the pop
-// and the written count close their loop in a few gate levels.
-//
-// The closed state uses full[b], that is written[b] >= cap, registered: it
-// follows a change of cap one cycle later.
-//
-// The counters step one cycle after their events, from registered steps,
-// and the counter read adds the pending step, so that a read sees every
-// event up to the cycle before it, as if the counters stepped at once.
 
 module sector_merge
   import stub_router_pkg::*;
@@ -306,6 +288,8 @@ module sector_merge
 
   // ---------------------------------------------------------------------
   // Bank state: written, full, cut
+  // The full flag is registered to keep the cap compare out of the grant
+  // loop, so it follows a change of cap one cycle late.
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
