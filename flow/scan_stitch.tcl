@@ -68,16 +68,36 @@ foreach domain {core cfg} {
   }
 }
 
-# Keep synchronizer first stages off the chain ends
-# A first stage that drives a scan output makes a crossing path to the port,
-# so the nearest other flop of the chain takes the last place.
+# Tell whether a flop's reset pin is driven by logic, not a tie cell
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# End every chain on a reset flop that is no synchronizer first stage
+# A first stage that drives a scan output makes a crossing path to the port.
+# A flop without reset, such as a queue entry, leaves the scan output
+# unknown after reset in functional mode. The nearest fitting flop of the
+# chain takes the last place.
+proc fits_chain_end {inst} {
+  global SYNC_FIRST_STAGE_PATTERN
+  expr {![string match $SYNC_FIRST_STAGE_PATTERN [plain_name $inst]] && [has_reset $inst]}
+}
 set moved 0
 set chains [lmap chain $chains {
   lassign $chain domain members
   set last [expr {[llength $members] - 1}]
-  if {[string match $SYNC_FIRST_STAGE_PATTERN [plain_name [lindex $members $last]]]} {
+  if {![fits_chain_end [lindex $members $last]]} {
     for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-      if {![string match $SYNC_FIRST_STAGE_PATTERN [plain_name [lindex $members $index]]]} {
+      if {[fits_chain_end [lindex $members $index]]} {
         set swap [lindex $members $index]
         lset members $index [lindex $members $last]
         lset members $last $swap
@@ -88,7 +108,7 @@ set chains [lmap chain $chains {
   }
   list $domain $members
 }]
-puts "scan_stitch: $moved chain ends moved off synchronizer first stages"
+puts "scan_stitch: $moved chain ends moved onto reset flops off synchronizer first stages"
 
 # Find or make the net on a pin
 proc pin_net {iterm name} {
