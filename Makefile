@@ -92,7 +92,7 @@ reference:
 
 # Sign-off checks run in CI
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j 8
-SIGNOFF_FUNCTION = lock,design,bench,mutants
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
 ci-function:
@@ -104,3 +104,8 @@ ci-early: $(BUILD)/place/$(DESIGN).def
 # Run every CI step, the layout at full size as far as the flow goes
 ci: reference ci-function four-state place check-floorplan scan-shift ci-early equiv
 	@echo "ci: every step passed"
+
+# Check that no register read by the other clock domain has an asynchronous reset
+.PHONY: check-resets
+check-resets: $(SYNTH_NETLIST)
+	python3 scripts/check_shared_resets.py --liberty $(SLOW_CELL_LIB) --liberty $(SLOW_SRAM_LIB) $(SYNTH_NETLIST)

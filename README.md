@@ -63,7 +63,7 @@ each runs are listed in `tools/README.rst`; their command lines are kept in
 | `make reference` | reference model runs at `BUFFER_DEPTH` 2, 8 and 12 |
 | `make scan-shift` | shifts a pattern through all 32 chains of the placed netlist |
 | `make four-state` | four-state reset run of the RTL and the synthesized netlist |
-| `make -k ci` | every CI step: model runs, sign-off checks of the RTL and testbench with mutants, four-state run, placement, floorplan check, scan shift, early sign-off of the placed layout, equivalence |
+| `make -k ci` | every CI step: model runs, sign-off checks of the RTL and testbench with coverage and mutants, four-state run, placement, floorplan check, scan shift, early sign-off of the placed layout, equivalence |
 
 The test command is `make -k ci`. Every stage reruns only when the content
 of its inputs changes. Make `build/` a link to a folder on a large disk
