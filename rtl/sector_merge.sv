@@ -156,7 +156,9 @@ module sector_merge
     // Entry storage, each entry clocked only when it is written
     for (genvar i = 0; i < MERGE_DEPTH; i++) begin : g_entry
       logic entry_clk;
-      entry_t stored;
+      // Keep every bit of the entry through synthesis, the unread layer too,
+      // so that a grant rule on the layer needs no new registers upstream
+      (* keep *) entry_t stored;
 
       clock_gate u_gate (
         .clk        (core_clk),
