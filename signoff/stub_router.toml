@@ -2,6 +2,10 @@ include = "signoff/stub_router.limits.toml"
 design = "design.json"
 patience = 3
 
+# cfg_clk is core_clk divided by two in the chip, with rising edges on every
+# other core_clk edge, so paths between them are timed as synchronous
+related_clocks = [["cfg_clk", "core_clk"]]
+
 [files]
 synth = "build/synth/stub_router.v"
 def = "build/place/stub_router.def"
@@ -59,3 +63,19 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and reaches only its domain's reset and clear synchronizers"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY (0) or SLVERR (2), so bit 0 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "registers are word-aligned and no register has bits above 15, so address bits 1:0, data bits 31:16 and strobes 3:2 are ignored"
