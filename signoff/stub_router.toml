@@ -1,4 +1,4 @@
-include = "signoff/stub_router.limits.toml"
+include = ["signoff/stub_router.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -79,3 +79,9 @@ reason = "responses are OKAY (0) or SLVERR (2), so bit 0 is always 0"
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers are word-aligned and no register has bits above 15, so address bits 1:0, data bits 31:16 and strobes 3:2 are ignored"
+
+# The block's share of the specification's 3% drop: the chip grid takes the
+# rest on its way to the feed points
+[[goal]]
+figure = "ir_drop_pct"
+max = 2
