@@ -115,16 +115,18 @@ block. The chip feeds them with horizontal TopMetal2 straps, with a via at
 every crossing.
 
 The block's drop analysis assumes chip TopMetal2 straps of each net at a
-pitch of 200 um, and feeds the block only at those crossings. At that pitch
+pitch of 200 um, with ``VDD`` straps centred 50 um above the block's south
+edge and every 200 um from there, and ``VSS`` straps 100 um above each
+``VDD`` strap. It feeds the block only at those crossings. At that pitch
 no point of a TopMetal1 strap is more than 100 um from a feed, and the
 block's drop is set by its lower layers. A chip grid with a wider pitch is
 not covered by the block's analysis.
 
 The specification's static drop limit of 3% per rail, at the sustained
 workload's activity, covers the whole path from the chip's supply to every
-cell in the block. The block takes 2% from the feed points to its cells, and
-the chip grid must keep its own drop to the feed points within the remaining
-1%.
+cell in the block. The block takes 2% from the feed points to its cells, held by
+a goal of its sign-off configuration, and the chip grid must keep its own
+drop to the feed points within the remaining 1%.
 
 Over the block, Metal1 to Metal5 and TopMetal1 are the block's. Only
 TopMetal2 is free for the chip.
