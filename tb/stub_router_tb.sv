@@ -17,6 +17,8 @@ module stub_router_tb;
   localparam int COMPARE_FROM = 4;
   localparam int CYCLE_LIMIT = 15000;
   localparam int MESSAGE_LIMIT = 40;
+  localparam int SWEEP_FRAMES = 12;
+  localparam int LONG_RUN_CYCLES = 65600;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -137,6 +139,7 @@ module stub_router_tb;
   string test_name = "workload";
   int seed = 1;
   int cycle = -1;
+  int cycle_limit = CYCLE_LIMIT;
   int error_count = 0;
   int mismatch_count = 0;
 
@@ -263,6 +266,8 @@ module stub_router_tb;
   int unmapped_frame = -1;
   int restored_frame = -1;
   int jump_frame = -1;
+  int lone_frame = -1;
+  int sweep_frame = -1;
   bit expect_no_tag_errors = 1'b1;
   bit expect_complete_delivery = 1'b0;
   int stubs_per_frame = 0;
@@ -715,8 +720,8 @@ module stub_router_tb;
 
   // Watchdog
   always @(posedge core_clk) begin
-    if (cycle > CYCLE_LIMIT) begin
-      fail($sformatf("watchdog: run still going after %0d cycles", CYCLE_LIMIT));
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
       $display("FIGURE header_latency_cycles %0d", max_latency);
       $display("BENCH FAIL");
       $finish;
@@ -1254,6 +1259,23 @@ module stub_router_tb;
     set_rates(4, 5, 100);
     wait_cycles(1);
     set_rates(4, 5, 0);
+
+    // Four stubs in one cycle into the empty sector 0 queue of group 1, once
+    // in each bank
+    for (int l = 4; l < 8; l++) begin
+      write_table(l, 3, table_entry(1'b1, 0, 1'b0, 3));
+      set_modules(l, 1, 3);
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      if (bank > 0) begin
+        wait_source_frame_start();
+        wait_cycles(100);
+      end
+      announce("links 4 to 7 into sector 0 in one cycle");
+      set_rates(4, 7, 100);
+      wait_cycles(1);
+      set_rates(4, 7, 0);
+    end
     wait_source_frame_start();
 
     // Every link at full rate from late in a frame to position 40 of the
@@ -1289,6 +1311,11 @@ module stub_router_tb;
     if (header_flag(small_frame, 3) || header_count(small_frame, 3) != 2)
       fail($sformatf("two-stub frame on sector 3: count %0d flag %0b", header_count(small_frame, 3),
                      header_flag(small_frame, 3)));
+    for (int f = small_frame; f < small_frame + 2; f++) begin
+      if (header_count(f, 0) != offered[(f % 256) * SECTORS] - ((BUFFER_DEPTH < 4) ? 4 - BUFFER_DEPTH : 0))
+        fail($sformatf("frame %0d sector 0: count %0d with %0d offered, four of them in one cycle from group 1", f % 256,
+                       header_count(f, 0), offered[(f % 256) * SECTORS]));
+    end
   endtask
 
   // One group alone feeds one sector at full rate
@@ -1319,6 +1346,7 @@ module stub_router_tb;
 
   // A sector offered more than a lowered cap
   task automatic run_bank_full();
+    logic [31:0] data;
     announce("cap above 240 and reserved bits");
     check_cfg_read(SECTOR_CONTROL_ADDRESS);
     check_write(SECTOR_CONTROL_ADDRESS, 32'h0000_07FF, 4'b0011, OKAY);
@@ -1352,6 +1380,37 @@ module stub_router_tb;
     second_frame = int'(frame_id);
     announce("cap back at 240");
     repeat (2) wait_source_frame_start();
+
+    // Sector 2 fed by one link of every group, cap 120
+    announce("sector 2 fed by every group with cap 120");
+    traffic_on = 1'b0;
+    set_rates(0, LINKS - 1, 0);
+    wait_cycles(40);
+    check_write(SECTOR_CONTROL_ADDRESS, 32'd120, 4'hF, OKAY);
+    for (int l = 2; l < LINKS; l += 4) begin
+      write_table(l, 1, table_entry(1'b1, 2, 1'b0, 1));
+      set_modules(l, 1, 1);
+      link_rate[l] = 100;
+    end
+    traffic_first_position = 0;
+    traffic_last_position = 200;
+    wait_source_frame_start();
+    traffic_on = 1'b1;
+    wait_cycles(1);
+    sweep_frame = int'(frame_id);
+
+    // Start the traffic a cycle later in each frame, so that the bank fills a
+    // cycle later, and read the bank-full counter while it fills. A read
+    // returns the counter at a single edge, so only the sweep lines that edge
+    // up with the large step of the discard.
+    for (int f = 0; f < SWEEP_FRAMES; f++) begin
+      wait_source_position(100);
+      while (source_position < 200) check_core_read(sector_counter_address(2, FULL_DROPS), data);
+      wait_source_frame_start();
+      traffic_first_position = f + 1;
+    end
+    traffic_first_position = 0;
+    traffic_last_position = 511;
   endtask
 
   task automatic check_bank_full();
@@ -1370,6 +1429,11 @@ module stub_router_tb;
         fail($sformatf("frame %0d sector 1: count %0d, expected %0d", f % 256, header_count(f, 1), BANK_CAP));
     end
     if (sector_counter[1][FULL_DROPS] == 0) fail("sector 1 counted no bank-full drops");
+    for (int f = sweep_frame; f < sweep_frame + SWEEP_FRAMES; f++) begin
+      if (header_count(f, 2) != 120 || !header_flag(f, 2))
+        fail($sformatf("frame %0d sector 2: count %0d flag %0b, expected 120 and truncated", f % 256, header_count(f, 2),
+                       header_flag(f, 2)));
+    end
   endtask
 
   // frame_sync early, late, missing and before the first frame
@@ -1689,6 +1753,16 @@ module stub_router_tb;
     quiet_write(16'h0008, LINK_ENABLE_ADDRESS, 32'h0000_FFFF, 4'hF);
     wait_source_frame_start();
     check_cfg_read(LINK_ENABLE_ADDRESS);
+
+    // Carry a link counter into bit 16, with link 7 unmapped
+    announce($sformatf("link 7 alone for %0d cycles", LONG_RUN_CYCLES));
+    set_rates(0, 3, 0);
+    link_rate[7] = 100;
+    cycle_limit += LONG_RUN_CYCLES;
+    wait_cycles(LONG_RUN_CYCLES);
+    check_core_read(link_counter_address(7, RECEIVED), data);
+    if (data < 32'h0001_0000) fail($sformatf("link 7 received %0d words after %0d cycles", data, LONG_RUN_CYCLES));
+    check_core_read(link_counter_address(7, UNMAPPED), data);
   endtask
 
   // Tag check after a core reset, and a source whose tags jump
@@ -1731,6 +1805,16 @@ module stub_router_tb;
     wait_cycles(1);
     jump_frame = int'(frame_id);
     repeat (2) wait_source_frame_start();
+
+    // Tags jump to 3, and link 1 alone fills the vote window
+    announce($sformatf("source tags jump from %0d to 3, link 1 alone", 4'(source_number + 8'd1)));
+    if (source_number[3:0] == 4'd2) fail("the source tag would reach 3 without a jump");
+    quiet_links = 16'hFFFD;
+    link_rate[1] = 100;
+    source_number[3:0] = 4'd2;
+    wait_cycles(1);
+    lone_frame = int'(frame_id);
+    repeat (2) wait_source_frame_start();
   endtask
 
   task automatic check_tags();
@@ -1740,11 +1824,16 @@ module stub_router_tb;
     if (min_position_of.exists(jump_frame) && min_position_of[jump_frame] < VOTE_APPLY)
       fail($sformatf("frame with the tag jump delivered a stub from position %0d", min_position_of[jump_frame]));
     if (total_of(jump_frame + 1) == 0) fail("frame after the tag jump delivered no stub");
+    announce($sformatf("frame voted by link 1 alone: %0d stubs, then %0d", total_of(lone_frame), total_of(lone_frame + 1)));
+    if (total_of(lone_frame) == 0) fail("frame voted by link 1 alone delivered no stub");
+    if (min_position_of.exists(lone_frame) && min_position_of[lone_frame] < VOTE_APPLY)
+      fail($sformatf("frame voted by link 1 alone delivered a stub from position %0d", min_position_of[lone_frame]));
+    if (total_of(lone_frame + 1) == 0) fail("frame after the vote of link 1 alone delivered no stub");
     total = 0;
     for (int l = 0; l < LINKS; l++) total += longint'(link_counter[l][TAG_ERRORS]);
-    if (total != longint'(1 + early_words[jump_frame]))
-      fail($sformatf("%0d tag errors, expected 1 plus the %0d words before position %0d of the jump frame", total,
-                     early_words[jump_frame], VOTE_APPLY));
+    if (total != longint'(1 + early_words[jump_frame] + early_words[lone_frame]))
+      fail($sformatf("%0d tag errors, expected 1 plus the %0d and %0d words before position %0d of the two jump frames",
+                     total, early_words[jump_frame], early_words[lone_frame], VOTE_APPLY));
   endtask
 
   // Random patterns, tables and frame_sync faults
