@@ -91,7 +91,9 @@ given ``depth``.
      - Registers that the other domain reads have no asynchronous reset and
        are cleared on their own clock. The cfg side learns of a core reset
        through a synchronizer and answers core register accesses with SLVERR.
-     - ``test=core_reset``, ``test=cfg_reset``
+     - ``test=core_reset``, ``test=cfg_reset``, and ``make check-resets``,
+       which fails when a flop that feeds the other domain has an
+       asynchronous reset (seen to fail on two altered netlists)
    * - R7
      - minor
      - The locked ceiling of 210,000 cells, with the size ratio of 1.5, lets
@@ -100,7 +102,8 @@ given ``depth``.
      - None in the locked limits. The ceiling is twice the estimate because
        synthesis settings alone move the count by half. ``BUFFER_DEPTH`` is
        set from the first synthesis's cell count.
-     - Cell count of the first synthesis (not run yet)
+     - Cell count of the first synthesis: 100,551 at ``BUFFER_DEPTH`` 4 (run
+       r001)
    * - R8
      - minor
      - The plan gave the SRAM hold time as 0.85 ns. Data hold is 0.94 ns at
@@ -153,7 +156,8 @@ given ``depth``.
      - The clear comes from a two-flop synchronizer without asynchronous reset,
        so both of its edges are timed and every bit clears at the same edge.
        The logic that writes those registers is held by the same clear.
-     - ``test=cfg_reset``, ``test=core_reset``, ``test=registers``
+     - ``test=cfg_reset``, ``test=core_reset``, ``test=registers``,
+       ``make check-resets``
    * - R13
      - serious
      - The chip delivers ``cfg_clk`` 80 ps after ``core_clk``. A path from a
