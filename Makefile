@@ -15,24 +15,39 @@ SDC = constraints/stub_router.sdc
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 CHECK = openroad -exit
+GDS_MERGE = klayout -zz -r flow/gds.py
 
 export PNR_THREADS SYNTH_NETLIST
 
 # Layout stages in order, each with the files it reads
-LAYOUT_STAGES = floorplan scan_swap pdn global_place scan_stitch place
+LAYOUT_STAGES = floorplan scan_swap pdn global_place scan_stitch place cts route final
 floorplan_inputs = $(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl $(FLOW_COMMON)
 scan_swap_inputs = $(BUILD)/floorplan/$(DESIGN).odb $(SDC) flow/scan_swap.tcl $(FLOW_COMMON)
 pdn_inputs = $(BUILD)/scan_swap/$(DESIGN).odb $(SDC) flow/pdn.tcl $(FLOW_COMMON)
 global_place_inputs = $(BUILD)/pdn/$(DESIGN).odb $(SDC) flow/global_place.tcl $(FLOW_COMMON)
 scan_stitch_inputs = $(BUILD)/global_place/$(DESIGN).odb $(SDC) flow/scan_stitch.tcl $(FLOW_COMMON)
 place_inputs = $(BUILD)/scan_stitch/$(DESIGN).odb $(SDC) flow/place.tcl $(FLOW_COMMON)
+cts_inputs = $(BUILD)/place/$(DESIGN).odb $(SDC) flow/cts.tcl $(FLOW_COMMON)
+route_inputs = $(BUILD)/cts/$(DESIGN).odb $(SDC) flow/route.tcl $(FLOW_COMMON)
+final_inputs = $(BUILD)/route/$(DESIGN).odb $(SDC) flow/final.tcl $(FLOW_COMMON)
+gds_inputs = $(BUILD)/final/$(DESIGN).def flow/gds.py
 picture_inputs = $(BUILD)/place/$(DESIGN).def flow/picture.tcl flow/settings.tcl
 
-.PHONY: place picture check-floorplan layout-hash clean-layout
+.PHONY: place cts route final gds picture final-picture check-floorplan check-layout layout-hash clean-layout
 
 place: $(BUILD)/place/$(DESIGN).odb
 
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+route: $(BUILD)/route/$(DESIGN).odb
+
+final: $(BUILD)/final/$(DESIGN).odb
+
+gds: $(BUILD)/final/$(DESIGN).gds
+
 picture: $(BUILD)/place/$(DESIGN).png
+
+final-picture: $(BUILD)/final/$(DESIGN).png
 
 # Hash each stage's inputs
 # The hash file is rewritten only when the content of an input changes, so
@@ -43,7 +58,7 @@ $(BUILD)/$(1)/inputs.sha256: $$($(1)_inputs) layout-hash
 	@sha256sum $$($(1)_inputs) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
-$(foreach stage,$(LAYOUT_STAGES) picture,$(eval $(call hash_rule,$(stage))))
+$(foreach stage,$(LAYOUT_STAGES) gds picture,$(eval $(call hash_rule,$(stage))))
 
 # Run a layout stage
 # The database goes first, so that a failed run leaves none behind.
@@ -59,6 +74,17 @@ endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rule,$(stage))))
 
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
+
+# Merge the cells' and SRAMs' layouts into the routed block
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds/inputs.sha256
+	@echo "gds: merging with KLayout"
+	@rm -f $@
+	@start=$$(date +%s); \
+	 $(GDS_MERGE) -rd def_file=$(BUILD)/final/$(DESIGN).def -rd gds_file=$@ 2>&1 | tee $(BUILD)/gds/gds.log; \
+	 status=$${PIPESTATUS[0]}; \
+	 echo "gds: exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/gds/gds.log; \
+	 test $$status -eq 0 && test -s $@
 
 # Draw the placed layout
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/picture/inputs.sha256
@@ -66,14 +92,24 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/picture/inputs.sha256
 	$(PICTURE) flow/picture.tcl 2>&1 | tee $(BUILD)/picture/picture.log
 	@test -s $@
 
+# Draw the routed layout
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl flow/settings.tcl
+	@rm -f $@
+	PICTURE_STAGE=final $(PICTURE) flow/picture.tcl 2>&1 | tee $(BUILD)/final/picture.log
+	@test -s $@
+
 # Check the placed layout against the floorplan and scan plan
 check-floorplan: $(BUILD)/place/$(DESIGN).def
 	$(CHECK) scripts/check_floorplan.tcl
 
+# Check the routed layout's structure and timing
+check-layout: $(BUILD)/final/$(DESIGN).odb
+	$(PNR) scripts/check_layout.tcl
+
 layout-hash:
 
 clean-layout:
-	rm -rf $(addprefix $(BUILD)/,$(LAYOUT_STAGES) picture)
+	rm -rf $(addprefix $(BUILD)/,$(LAYOUT_STAGES) gds picture)
 
 # Reference model runs
 MODEL_DIR = $(BUILD)/model
@@ -102,7 +138,7 @@ ci-early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
 # Run every CI step, the layout at full size as far as the flow goes
-ci: reference ci-function four-state check-resets place check-floorplan scan-shift ci-early equiv
+ci: reference ci-function four-state check-resets place check-floorplan scan-shift ci-early check-layout equiv
 	@echo "ci: every step passed"
 
 # Check that no register read by the other clock domain has an asynchronous reset

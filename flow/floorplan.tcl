@@ -249,16 +249,20 @@ puts [format "floorplan: channel height = 2 x %.1f halo + %.0f um2 / %d %% / %.1
 proc snap_up {value step} {
   expr {ceil($value / $step - 1e-9) * $step}
 }
-set row_y [dict create]
-set y 0.0
-for {set pair 0} {$pair < $SECTORS / 2} {incr pair} {
-  set lower [snap_up $y $row_height]
-  set upper [snap_up [expr {$lower + $macro_height + $channel_height}] $row_height]
-  dict set row_y [expr {2 * $pair}] $lower
-  dict set row_y [expr {2 * $pair + 1}] $upper
-  set y [expr {$upper + $macro_height + 2 * $halo}]
+proc stack_rows {channel_height} {
+  global SECTORS row_y stack_height macro_height halo row_height
+  set row_y [dict create]
+  set y 0.0
+  for {set pair 0} {$pair < $SECTORS / 2} {incr pair} {
+    set lower [snap_up $y $row_height]
+    set upper [snap_up [expr {$lower + $macro_height + $channel_height}] $row_height]
+    dict set row_y [expr {2 * $pair}] $lower
+    dict set row_y [expr {2 * $pair + 1}] $upper
+    set y [expr {$upper + $macro_height + 2 * $halo}]
+  }
+  set stack_height [snap_up [expr {[dict get $row_y [expr {$SECTORS - 1}]] + $macro_height}] $row_height]
 }
-set stack_height [snap_up [expr {[dict get $row_y [expr {$SECTORS - 1}]] + $macro_height}] $row_height]
+stack_rows $channel_height
 set column_x [dict create]
 dict set column_x 1 [expr {-floor($macro_width / $site_width) * $site_width - $site_width}]
 dict set column_x 0 [expr {[dict get $column_x 1] - ceil(($macro_width + 2 * $halo) / $site_width) * $site_width}]
@@ -300,7 +304,8 @@ proc blocked_area {offset height} {
 # Derive the outline
 # The core takes the plan's proportions where the SRAM stack fits in them,
 # which keeps the transport from the groups to the merges short, and is no
-# lower than the stack. The stack stands in the middle of the east edge.
+# lower than the stack. The stack at its least height stands in the middle
+# of the east edge for this sum.
 set free_area [expr {$cell_area / ($CORE_UTILIZATION / 100.0)}]
 set open_blocked [blocked_area $halo Inf]
 set core_height [snap_up [expr {sqrt(($free_area + $open_blocked) * $CORE_ASPECT_RATIO)}] $row_height]
@@ -308,9 +313,6 @@ set core_height [expr {max($core_height, $stack_height)}]
 set stack_offset [expr {floor(($core_height - $stack_height) / 2 / $row_height + 1e-9) * $row_height}]
 set blocked [blocked_area $stack_offset $core_height]
 set core_width [snap_up [expr {($free_area + $blocked) / $core_height}] $site_width]
-dict for {sector y} $row_y {
-  dict set row_y $sector [expr {$y + $stack_offset}]
-}
 set stack_width [expr {-[dict get $column_x 0] + $halo}]
 if {$core_width < 2 * $stack_width} {
   error "floorplan: core width $core_width um leaves too little room west of the SRAMs"
@@ -322,6 +324,20 @@ puts [format "floorplan: SRAM stack %.2f x %.2f um" $stack_width $stack_height]
 puts [format "floorplan: core height = max(stack, sqrt(%.0f um2 x %.3f)) = %.2f um, stack raised %.2f um" \
   [expr {$free_area + $open_blocked}] $CORE_ASPECT_RATIO $core_height $stack_offset]
 puts [format "floorplan: core width = (%.0f + %.0f) / %.2f = %.2f um" $free_area $blocked $core_height $core_width]
+
+# Stretch the channels to the core height
+# Rows left north and south of the stack are reached only round the SRAMs.
+# The placer fills them with logic whose wires crowd the stack's corners and
+# the channel mouths, so the channels take that height instead.
+set spare [expr {floor(($core_height - $stack_height) / ($SECTORS / 2) / $row_height + 1e-9) * $row_height}]
+set channel_height [expr {$channel_height + $spare}]
+stack_rows $channel_height
+set stack_offset [expr {floor(($core_height - $stack_height) / 2 / $row_height + 1e-9) * $row_height}]
+dict for {sector y} $row_y {
+  dict set row_y $sector [expr {$y + $stack_offset}]
+}
+puts [format "floorplan: channels stretched by %.2f to %.2f um, stack %.2f um high, raised %.2f um" \
+  $spare $channel_height $stack_height $stack_offset]
 set die_width [expr {$core_width + 2 * $CORE_MARGIN_X}]
 set die_height [expr {$core_height + 2 * $CORE_MARGIN_Y}]
 puts [format "floorplan: die %.2f x %.2f um, %.3f mm2" $die_width $die_height [expr {$die_width * $die_height / 1e6}]]

@@ -11,6 +11,12 @@ file mkdir $reports
 # Let stray cells join their channels
 join_channels
 
+# Buffer the ports
+# Every port that switches must meet a buffer before any logic. Clock ports
+# get the root of their tree, and the scan controls, which are constant in
+# both modes, get their own tree below.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 # The functional constraints hold scan_en at 0, which leaves every scan flop
 # on the port. The case is lifted for the repair, so that the net gets its

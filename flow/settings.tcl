@@ -18,6 +18,9 @@ set ADDITIONAL_LEFS [list $SRAM_DIR/lef/$SRAM_MASTER.lef]
 set SLOW_LIB_FILES [list \
   $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $SRAM_DIR/lib/${SRAM_MASTER}_slow_1p08V_125C.lib]
+set FAST_LIB_FILES [list \
+  $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $SRAM_DIR/lib/${SRAM_MASTER}_fast_1p32V_m55C.lib]
 set SET_RC_TCL $PLATFORM_DIR/setRC.tcl
 set PLACE_SITE CoreSite
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
@@ -120,15 +123,65 @@ set SETUP_REPAIR_MARGIN 0.1
 # tree and extracted wires take about that much from them.
 set UNIT_REPORT_SLACK 0.3
 
+# Clock trees
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold 8
+# sinks at most. The skew limit keeps the tree builder from spending skew on
+# timing, which would cost hold buffers.
+set CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_ROOT_BUF sg13g2_buf_16
+set CTS_CLUSTER_SIZE 8
+set CTS_MAX_SKEW 0.15
+
+# Each SRAM is clocked this much ahead of its pin registers. The read data
+# gains that time on its way to the capture flops, and the inputs gain it as
+# hold margin, which the SRAM needs most of at the slow corner. The inputs
+# have several nanoseconds of setup slack to give.
+set SRAM_CLOCK_LEAD 0.5
+
+# The cfg tree ends earlier than the core tree, so a chain of these buffers
+# at its root delays it to the core tree's mean insertion delay.
+set BALANCE_BUFFER sg13g2_buf_8
+set BALANCE_MAX_BUFFERS 24
+
+# Timing repair after the clock tree
+# Hold into the SRAMs gets 0.1 ns more than the flops' margin. The SRAM's
+# hold time changes by up to half a nanosecond with the slews at its pins,
+# and those slews move again once the wires are extracted.
+set CTS_SETUP_MARGIN 0.05
+set HOLD_SLACK_MARGIN 0.03
+set SRAM_HOLD_MARGIN 0.1
+
 # Global routing
 # Metal2 and Metal3 carry the pin access of the cells and SRAMs. Keeping them
 # lightly loaded lets the detailed router finish in about half the time.
+# Metal4 and Metal5 keep a tenth in reserve. With 0.15 single gcell edges
+# were left one track over.
 set GLOBAL_ROUTE_ADJUSTMENTS {
   Metal2 0.65
   Metal3 0.5
-  Metal4 0.15
-  Metal5 0.15
+  Metal4 0.1
+  Metal5 0.1
 }
+set ROUTE_CONGESTION_ROUNDS 100
 
-# Picture
+# Repair on global routes
+set ROUTE_SETUP_MARGIN 0.03
+
+# Antennas
+set ANTENNA_CELL sg13g2_antennanp
+set ANTENNA_RATIO_MARGIN 10
+
+# Fill
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+# The platform's rules are nominal. Sign-off scales their capacitance by
+# about 12 % either way, up at the slow corner and down at the fast one.
+set RCX_RULES $PLATFORM_DIR/IHP_rcx_patterns.rules
+set RC_SPREAD {slow 1.12 fast 0.88}
+
+# Pictures
+# The routed layout is drawn smaller, because its wires make the file about
+# three times as large.
 set PICTURE_WIDTH 900
+set ROUTED_PICTURE_WIDTH 560
