@@ -8,8 +8,13 @@ related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/synth/stub_router.v"
-def = "build/place/stub_router.def"
+def = "build/final/stub_router.def"
 gds = "build/final/stub_router.gds"
+
+# Large IHP blocks leave out the deck's extra rules, as a release of over
+# 10,000 cells does: they run on one core each and take hours here
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
