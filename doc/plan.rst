@@ -266,6 +266,35 @@ The core is as high as the SRAM stack, which is four pairs of
 it is high. The outline is fixed from the measured area of the first
 synthesis, with the same arithmetic, and never grows after RTL freeze.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the netlist of run r005: 104,499 cells after
+synthesis, 27,750 of them flops, at ``BUFFER_DEPTH`` 4. The floorplan stage
+measures the scan-inserted cell area from it, with every flop at the size of
+its scan flop, and derives the outline as above.
+
+==================================  ==================================================  ===============
+Item                                Arithmetic                                          Result
+==================================  ==================================================  ===============
+Scan-inserted cell area             cells of the netlist, flops as scan flops           2,507,987 um2
+Free area                           2,507,987 um2 / 0.58                                4,324,116 um2
+SRAMs and halos inside the core     16 x (416.64 + 2 x 10) x (118.78 + 2 x 10) um2,     958,981 um2
+                                    less the parts outside the core
+Core height                         max(stack, sqrt(5,283,097 um2 x 0.63))              1,825.74 um
+Core width                          (4,324,116 + 958,981) um2 / 1,825.74 um             2,893.92 um
+Die                                 core plus 4.80 um (x) and 3.78 um (y) each side     2,903.52 x 1,833.30 um
+==================================  ==================================================  ===============
+
+The aspect ratio of 0.63 is the plan's first outline (1,810 by 2,870 um). The
+core is 1,825.74 um high, 378 um more than the SRAM stack at its least
+(1,447.74 um), so the four channels take the spare rows and grow from
+105.84 um to 200.34 um. Rows left north and south of the stack would be
+reached only round the SRAMs, and their wires crowded the stack's corners
+and channel mouths in the first global routes. The flow's settings hold this
+core size from now on (``FROZEN_CORE_SIZE``), and sign-off holds the die area
+to 5,323,000 um2 as a goal.
+
 Pins
 ~~~~
 

@@ -325,6 +325,19 @@ puts [format "floorplan: core height = max(stack, sqrt(%.0f um2 x %.3f)) = %.2f 
   [expr {$free_area + $open_blocked}] $CORE_ASPECT_RATIO $core_height $stack_offset]
 puts [format "floorplan: core width = (%.0f + %.0f) / %.2f = %.2f um" $free_area $blocked $core_height $core_width]
 
+# Hold the outline fixed at RTL freeze
+# The outline never grows after freeze, so the derivation above only
+# reports how the netlist compares with it.
+if {[info exists FROZEN_CORE_SIZE]} {
+  lassign $FROZEN_CORE_SIZE frozen_width frozen_height
+  if {$core_width > $frozen_width || $core_height > $frozen_height} {
+    puts [format "floorplan: WARNING the netlist asks for %.2f x %.2f um, more than the frozen core" $core_width $core_height]
+  }
+  set core_width $frozen_width
+  set core_height $frozen_height
+  puts [format "floorplan: core fixed at RTL freeze, %.2f x %.2f um" $core_width $core_height]
+}
+
 # Stretch the channels to the core height
 # Rows left north and south of the stack are reached only round the SRAMs.
 # The placer fills them with logic whose wires crowd the stack's corners and

@@ -35,6 +35,10 @@ set NUM_CORES [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}
 # 2870 um.
 set CORE_UTILIZATION 58
 set CORE_ASPECT_RATIO 0.63
+
+# Floorplan: outline fixed at RTL freeze, core width and height in um, from
+# the scan-inserted cell area of the frozen netlist at 58 %
+set FROZEN_CORE_SIZE {2893.92 1825.74}
 set CORE_MARGIN_X 4.80
 set CORE_MARGIN_Y 3.78
 

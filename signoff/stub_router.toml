@@ -90,3 +90,8 @@ reason = "registers are word-aligned and no register has bits above 15, so addre
 [[goal]]
 figure = "ir_drop_pct"
 max = 2
+
+# The outline fixed at RTL freeze, die 2903.52 x 1833.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 5323000
