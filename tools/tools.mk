@@ -40,7 +40,7 @@ EQUIV_WALL_S ?= 3600
 EQUIV_DIR = $(shell readlink -f build)/equiv
 EQUIV_REFERENCE = gatesyn ref --threads $(EQUIV_THREADS)
 
-.PHONY: synth equiv synth-hash
+.PHONY: synth equiv equiv-final synth-hash
 
 synth: $(SYNTH_NETLIST)
 
@@ -91,6 +91,43 @@ equiv: $(SYNTH_NETLIST)
 	   echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
 	@echo "equivalence: checking the netlist against the RTL"
 	@cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml; status=$$?; \
+	 echo "equivalence: exit $$status"; test $$status = 0
+
+# Check the routed netlist against the RTL in functional mode. The scan
+# outputs, which the RTL ties low and the flow stitches, come off the
+# reference and off a copy of the netlist, where they become plain wires.
+FINAL_NETLIST = build/final/stub_router.v
+EQUIV_FINAL_DIR = $(shell readlink -f build)/equiv_final
+
+equiv-final: $(FINAL_NETLIST)
+	@echo "equivalence: preparing $(EQUIV_FINAL_DIR)"
+	@rm -rf $(EQUIV_FINAL_DIR)
+	@mkdir -p $(EQUIV_FINAL_DIR)/in
+	$(EQUIV_REFERENCE) --top stub_router --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) \
+	  -G BUFFER_DEPTH=$(BUFFER_DEPTH) --remove-port scan_out --findings $(EQUIV_FINAL_DIR)/in/findings.txt \
+	  -o $(EQUIV_FINAL_DIR)/in/reference.v $(RTL_FILES)
+	@sed -e '1,/);/{/^ *scan_out,$$/d}' -e 's/^ output \[31:0\] scan_out;/ wire [31:0] scan_out;/' \
+	  $(FINAL_NETLIST) > $(EQUIV_FINAL_DIR)/in/stub_router.v
+	@cp -r $(SYNTH_STAGES) $(EQUIV_FINAL_DIR)/in/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	   echo "  - ['in/stub_router.v', 'in/reference.v.boxes']"; \
+	   echo "verilog_design1_top: 'stub_router'"; \
+	   echo "verilog_design2_top: 'stub_router'"; \
+	   echo "liberty_files: ['$(SLOW_CELL_LIB)', '$(SLOW_SRAM_LIB)']"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['core_clk', 'cfg_clk']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: $(EQUIV_THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; } > $(EQUIV_FINAL_DIR)/job.yaml
+	@echo "equivalence: checking the routed netlist against the RTL"
+	@cd $(EQUIV_FINAL_DIR) && $(EQUIV) --config job.yaml; status=$$?; \
 	 echo "equivalence: exit $$status"; test $$status = 0
 
 # Kit simulation models
