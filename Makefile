@@ -138,7 +138,7 @@ ci-early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
 # Run every CI step, the layout at full size as far as the flow goes
-ci: reference ci-function four-state check-resets place check-floorplan scan-shift ci-early check-layout equiv
+ci: reference ci-function four-state check-resets place check-floorplan scan-shift ci-early check-layout equiv equiv-final
 	@echo "ci: every step passed"
 
 # Check that no register read by the other clock domain has an asynchronous reset
