@@ -112,8 +112,8 @@ given ``depth``.
        delay, about 640 delay cells and 10,400 um2 in the channels.
      - The hold figures were corrected, and the delay cells are counted in the
        channel height.
-     - Hold slack at the SRAM pins at both corners in the placement run and
-       the sign-off run (both not run yet)
+     - Hold slack at the SRAM inputs after routing: +0.418 ns at the slow
+       corner and +0.158 ns at the fast one (run r005)
    * - R9
      - serious
      - ``frame_sync`` comes early. The frame after the sync error takes its

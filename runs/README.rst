@@ -7,20 +7,24 @@ and 200 ps of uncertainty. Overflow is the global router's total over the
 adjusted track capacity. Area is the placed cell and macro area that the
 placer reports.
 
-====  =======  =======  =============  ========  ========  =======  ============  ===  ============
-Run   Commit   Depth    Stage reached  WNS (ns)  TNS (ns)  Hold     Overflow      DRC  Area (um2)
-====  =======  =======  =============  ========  ========  =======  ============  ===  ============
-r001  e4bf5f6  2 to 12  synthesis      -1.56     not run   not run  not run       -    2,806,667
-r002  8b84a4f  8        placement      -0.099    -0.25     not run  2,418         -    not recorded
-r003  8a32ca1  4        placement      -1.37     -2.89     not run  not recorded  -    3,329,550
-r004  ef0e5c1  4        placement      +0.32     0.00      not run  49,780        -    3,337,227
-====  =======  =======  =============  ========  ========  =======  ============  ===  ============
+====  =======  =======  =============  ========  ========  =========  ============  ===  ============
+Run   Commit   Depth    Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow      DRC  Area (um2)
+====  =======  =======  =============  ========  ========  =========  ============  ===  ============
+r001  e4bf5f6  2 to 12  synthesis      -1.56     not run   not run    not run       -    2,806,667
+r002  8b84a4f  8        placement      -0.099    -0.25     not run    2,418         -    not recorded
+r003  8a32ca1  4        placement      -1.37     -2.89     not run    not recorded  -    3,329,550
+r004  ef0e5c1  4        placement      +0.32     0.00      not run    49,780        -    3,337,227
+r005  454b1aa  4        sign-off       +0.499    0.00      +0.054     0             0    3,552,587
+====  =======  =======  =============  ========  ========  =========  ============  ===  ============
 
 The synthesis slack of r001 is the synthesis tool's own estimate with ideal
 clocks and wires by fanout, at depth 4. Hold is not judged before the clock
-tree. No run has reached routing, so no DRC count exists yet.
+tree. Hold is the worst hold slack at the fast corner. The DRC count of r005 is
+the router's markers and the deck's (both zero). The area of r005 is the
+cell and macro area that sign-off reports.
 
 Records:
 
 * r001: `Buffer depth from the first synthesis <r001_synthesis_depth.rst>`_
 * r002 to r004: `Trial placement <r004_trial_placement.rst>`_
+* r005: `First full pass <r005_first_full_pass.rst>`_

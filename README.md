@@ -7,32 +7,49 @@ sector's frame as a header word followed by its stubs. It is one flat block,
 `stub_router`, in IHP SG13G2 at 155 MHz, with about 100,000 cells and
 sixteen single-port 256 x 32 SRAMs.
 
-![Placement by unit: link inputs (orange, west), group switches (light blue), transport (green), sector merges (red-orange), SRAMs (dark grey, east) with their bank and formatter channels (pink)](runs/place_r004.png)
+![Routed block by unit: link inputs (orange, west), group switches (light blue), transport (green), sector merges (red-orange), SRAMs (dark grey, east) with their bank and formatter channels (pink)](runs/final_r005.png)
 
-The picture is the trial placement of run r004, coloured by unit.
+The picture is the routed block of run r005, each tile coloured by the unit
+whose registers it holds most.
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the
-testbench are complete, and the block is placed at full size. Clock trees,
-routing, GDS and a whole sign-off run are still to come.
+The design is not signed off. The RTL is frozen, and the block has been
+taken through synthesis, placement, clock trees, routing and GDS at full
+size. Its first whole sign-off run (r005) passed 28 checks, among them
+timing at every corner, DRC, LVS, routing, antennas, drop, gate-level
+simulation, coverage and mutants. Two checks failed: the RTL comparison,
+whose reader was killed for memory while another job ran, and the record of
+figures, which needs a first recorded run. `signoff/pending` lists them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at the slow corner | 6.45 ns, 200 ps setup uncertainty, 5% OCV | +0.32 ns setup slack at placement, ideal clocks | r004 |
-| cfg_clk | 12.9 ns, synchronous to core_clk | included in the r004 slack | r004 |
-| Hold, slow and fast corners | 50 ps uncertainty | not run (no clock tree yet) | - |
-| Scan shift | 25 MHz | not run | - |
+| core_clk, slow corner | 6.45 ns, 200 ps setup uncertainty, 5% OCV | +0.499 ns setup slack, routed and extracted | r005 |
+| cfg_clk | 12.9 ns, synchronous to core_clk | included in the r005 slack | r005 |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.240 ns slow, +0.054 ns fast | r005 |
+| Scan shift | 25 MHz (40 ns) | +26.7 ns setup, +0.054 ns hold; all 32 chains shift | r005, `make scan-shift` |
+| Port budgets | 2.6, 3.2, 2.9 and 6.5 ns | met (sign-off `sdc` and `slack`) | r005 |
 | Throughput under full load | 1,920 stubs per frame | 1,920 (`FIGURE stubs_per_frame`) | testbench, workload run |
 | Header latency | 13 cycles at most | 13 in every run (`FIGURE header_latency_cycles`) | testbench, all runs |
-| Size | about 105,000 cells | 100,551 cells at `BUFFER_DEPTH` 4 | r001 |
-| Utilization at the outline | 58% | outline derived at 58%, 61.6% after placement repair | r004 |
-| Global-route overflow | 0 | 49,780 tracks (estimate at placement) | r004 |
-| Pin-access DRC at macro pins | 0 | not run | - |
-| Static IR drop | 3% per rail | not run | - |
+| Size | about 105,000 cells | 104,499 synthesized cells at `BUFFER_DEPTH` 4 | r005 |
+| Utilization at the outline | 58% | outline fixed at 58% of the free area at RTL freeze | r005 |
+| Global-route overflow | 0 | 0 | r005 |
+| Pin-access DRC at macro pins | 0 | 0 router markers at SRAM pins, 0 in all | r005 |
+| DRC and LVS | no marker, no waiver | pass (DRC without the deck's extra rules) | r005 |
+| Static IR drop | 3% per rail (2% the block's share) | 0.14% (1.7 mV) | r005 |
 
-The figures come from commit ef0e5c1 (placement) and e4bf5f6 (synthesis);
-`runs/` has the table of runs and a record of each.
+The figures come from commit 454b1aa; `runs/` has the table of runs and a
+record of each.
+
+## RTL freeze
+
+The RTL is frozen at commit bc4e9bd. Its netlist has 2,507,987 um2 of
+scan-inserted cells, which at 58% of the area that the SRAMs and their halos
+leave free gives a core of 2,893.92 x 1,825.74 um and a die of
+2,903.52 x 1,833.30 um (run r005; the derivation is in `doc/plan.rst`,
+section Outline at RTL freeze). The flow holds that core from now on. An RTL
+change after freeze names its reason: a report, a review finding or a
+failing test.
 
 ## Documents
 
@@ -57,14 +74,21 @@ each runs are listed in `tools/README.rst`; their command lines are kept in
 |---|---|
 | `make synth` | synthesis to `build/synth/stub_router.v` |
 | `make place` | floorplan, scan swap, power grid, placement, scan stitching |
+| `make route` | clock trees, timing and hold repair, global and detailed routing, antenna repair |
+| `make final` | fill, final netlist, constraints and parasitics at both corners |
+| `make gds` | the routed block merged with the cells' and SRAMs' layouts |
 | `make picture` | picture of the placed layout |
 | `make check-floorplan` | holds the placed layout to the floorplan and scan plan |
+| `make check-layout` | holds the routed block to the flow's own checks: constraints, macros, supplies, routing, router markers and slack |
 | `make equiv` | proves the synthesized netlist equal to the RTL |
+| `make equiv-final` | proves the routed netlist equal to the RTL |
+| `make check-resets` | fails when a register read by the other clock domain has an asynchronous reset |
 | `make reference` | reference model runs at `BUFFER_DEPTH` 2, 8 and 12 |
 | `make scan-shift` | shifts a pattern through all 32 chains of the placed netlist |
 | `make four-state` | four-state reset run of the RTL and the synthesized netlist |
-| `make -k ci` | every CI step: model runs, sign-off checks of the RTL and testbench with coverage and mutants, four-state run, placement, floorplan check, scan shift, early sign-off of the placed layout, equivalence |
+| `make -k ci` | every CI step: model runs, sign-off checks of the RTL and testbench with coverage and mutants, four-state run, reset check, the flow through routing, floorplan check, scan shift, early sign-off of the placed layout, the routed layout's checks, and both equivalence proofs |
 
-The test command is `make -k ci`. Every stage reruns only when the content
+The test command is `make -k ci`. A whole sign-off run is
+`signoff run signoff/stub_router.toml` after `make gds` (about 40 minutes). Every stage reruns only when the content
 of its inputs changes. Make `build/` a link to a folder on a large disk
 before the first run.
