@@ -145,3 +145,12 @@ ci: reference ci-function four-state check-resets place check-floorplan scan-shi
 .PHONY: check-resets
 check-resets: $(SYNTH_NETLIST)
 	python3 scripts/check_shared_resets.py --liberty $(SLOW_CELL_LIB) --liberty $(SLOW_SRAM_LIB) $(SYNTH_NETLIST)
+
+# Whole sign-off: the routed block, the sign-off command and the project's
+# own checks, each run even when one before it fails
+.PHONY: signoff signoff-run
+signoff-run: $(BUILD)/final/$(DESIGN).gds
+	$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN)
+
+signoff:
+	$(MAKE) -k signoff-run check-floorplan check-layout scan-shift four-state check-resets equiv-final
