@@ -86,9 +86,11 @@ each runs are listed in `tools/README.rst`; their command lines are kept in
 | `make reference` | reference model runs at `BUFFER_DEPTH` 2, 8 and 12 |
 | `make scan-shift` | shifts a pattern through all 32 chains of the placed netlist |
 | `make four-state` | four-state reset run of the RTL and the synthesized netlist |
+| `make signoff` | the routed block, a whole sign-off run and the project's own checks |
 | `make -k ci` | every CI step: model runs, sign-off checks of the RTL and testbench with coverage and mutants, four-state run, reset check, the flow through routing, floorplan check, scan shift, early sign-off of the placed layout, the routed layout's checks, and both equivalence proofs |
 
-The test command is `make -k ci`. A whole sign-off run is
-`signoff run signoff/stub_router.toml` after `make gds` (about 40 minutes). Every stage reruns only when the content
+The test command is `make -k ci`. `make signoff` builds the routed block
+and its GDS, runs the whole sign-off (about 40 minutes) and then the
+project's own checks. Every stage reruns only when the content
 of its inputs changes. Make `build/` a link to a folder on a large disk
 before the first run.
