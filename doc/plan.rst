@@ -98,7 +98,11 @@ set. A group queue takes up to four stubs per cycle and gives one, so it
 absorbs a burst of all four links to one sector for about ``BUFFER_DEPTH``/3
 cycles, and a shallower queue only drops more stubs in such bursts. After the
 first synthesis, ``BUFFER_DEPTH`` is set to the value whose cell count comes
-nearest the requirements' 105,000 cells.
+nearest the requirements' 105,000 cells. The first synthesis of the complete
+RTL (run r001) gave 100,551 cells at depth 4 and 113,593 at depth 5, so
+``BUFFER_DEPTH`` is 4. Each step of depth costs about 13,000 cells, more
+than the estimate above, because every entry of a four-writer queue has its
+own write multiplexer.
 
 Merge queues
 ~~~~~~~~~~~~
