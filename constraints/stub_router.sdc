@@ -85,7 +85,8 @@ set_false_path -hold -from $reset_ports
 
 # Reference for port budgets
 # Budgets count from the mean clock arrival at the registers. Before the tree
-# the helper gives the bare clock, after it a register clock pin near the mean.
+# at_mean_arrival gives the bare clock, after it a register clock pin near
+# the mean.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
