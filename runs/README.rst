@@ -14,7 +14,7 @@ r001  e4bf5f6  2 to 12  synthesis      -1.56     not run   not run    not run   
 r002  8b84a4f  8        placement      -0.099    -0.25     not run    2,418         -    not recorded
 r003  8a32ca1  4        placement      -1.37     -2.89     not run    not recorded  -    3,329,550
 r004  ef0e5c1  4        placement      +0.32     0.00      not run    49,780        -    3,337,227
-r005  454b1aa  4        sign-off       +0.499    0.00      +0.054     0             0    3,552,587
+r005  fdfd219  4        sign-off       +0.499    0.00      +0.054     0             0    3,552,587
 ====  =======  =======  =============  ========  ========  =========  ============  ===  ============
 
 The synthesis slack of r001 is the synthesis tool's own estimate with ideal

@@ -89,5 +89,29 @@ Static drop                    not run              0.14% (1.7 mV)
 The drop is small because the chip's straps feed the block at 693 points,
 every 200 um along each TopMetal1 strap.
 
+Second and third sign-off runs
+------------------------------
+
+The same layout was signed off twice more. The second run, with
+``--record``, wrote ``runs/signoff.csv`` and passed the rtl check once the
+machine's memory was free (7 of 7, 68 of 81,851 compare points resting on
+20,000 random cycles). It failed only the die area goal, which had been set
+at 5,323,000 um2 by a rounding slip, below the frozen die's 5,323,023 um2.
+With the goal at 5,323,100 um2 the third run (commit fdfd219, 32 minutes)
+ended:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS stub_router: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Not run: the deck's extra DRC rules (left out, as the configuration states)
+and the stricter antenna deck that the kit's notes describe.
+
 Pictures: ``final_r005.png`` (cells coloured by unit) and
 ``final_r005_routed.png`` (the routed layout).

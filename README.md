@@ -14,13 +14,17 @@ whose registers it holds most.
 
 ## Status
 
-The design is not signed off. The RTL is frozen, and the block has been
-taken through synthesis, placement, clock trees, routing and GDS at full
-size. Its first whole sign-off run (r005) passed 28 checks, among them
-timing at every corner, DRC, LVS, routing, antennas, drop, gate-level
-simulation, coverage and mutants. Two checks failed: the RTL comparison,
-whose reader was killed for memory while another job ran, and the record of
-figures, which needs a first recorded run. `signoff/pending` lists them.
+The sign-off command passes: `signoff run signoff/stub_router.toml` gave
+SIGNOFF PASS (30 checks passed, 4 not applicable) on the routed block of run
+r005, with timing at every corner and mode, DRC without the deck's extra
+rules, LVS, routing, antennas, drop, gate-level simulation, equivalence,
+coverage, mutants, goals and the record of figures. The project's own checks
+pass, with one listed miss in `signoff/pending`: the four-state run of the
+placed netlist sees the scan outputs unknown in one cycle while the resets
+are asserted. The RTL is frozen. The hand-off views (LEF, Liberty, SPEF) are
+not built yet, and `make signoff` has not yet been run as one command from a
+clean checkout: the flow was rebuilt from a clean checkout by CI, and the
+sign-off command ran on the working build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,8 +42,9 @@ figures, which needs a first recorded run. `signoff/pending` lists them.
 | DRC and LVS | no marker, no waiver | pass (DRC without the deck's extra rules) | r005 |
 | Static IR drop | 3% per rail (2% the block's share) | 0.14% (1.7 mV) | r005 |
 
-The figures come from commit 454b1aa; `runs/` has the table of runs and a
-record of each.
+The figures come from the sign-off run on commit fdfd219 (layout of
+commit 454b1aa, outline pinned in bc4e9bd); `runs/` has the table of runs
+and a record of each.
 
 ## RTL freeze
 
