@@ -60,3 +60,7 @@ min = 1920
 [[goal]]
 figure = "bench_max_header_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 5323100

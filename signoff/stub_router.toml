@@ -91,7 +91,3 @@ reason = "registers are word-aligned and no register has bits above 15, so addre
 figure = "ir_drop_pct"
 max = 2
 
-# The outline fixed at RTL freeze, die 2903.52 x 1833.30 um (5,323,023 um2)
-[[goal]]
-figure = "die_area_um2"
-max = 5323100
