@@ -110,6 +110,58 @@ set chains [lmap chain $chains {
 }]
 puts "scan_stitch: $moved chain ends moved onto reset flops off synchronizer first stages"
 
+# Lend a reset flop to every chain that holds none
+# A cfg_clk chain over the link tables holds only synchronously cleared
+# flops, which stay unknown until the third cfg_clk edge of a reset. The
+# nearest fitting flop of another chain of the same clock, other than that
+# chain's own end, swaps places with the last flop, so no length changes.
+proc end_positions {members} {
+  set positions {}
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    if {[fits_chain_end [lindex $members $index]]} {
+      lappend positions $index
+    }
+  }
+  return $positions
+}
+set lent 0
+for {set taker 0} {$taker < [llength $chains]} {incr taker} {
+  lassign [lindex $chains $taker] domain members
+  set last_flop [lindex $members end]
+  if {[fits_chain_end $last_flop]} {
+    continue
+  }
+  lassign [$last_flop getLocation] x y
+  set best {}
+  set best_distance Inf
+  for {set giver 0} {$giver < [llength $chains]} {incr giver} {
+    lassign [lindex $chains $giver] giver_domain giver_members
+    if {$giver_domain ne $domain} {
+      continue
+    }
+    foreach index [end_positions [lrange $giver_members 0 end-1]] {
+      lassign [[lindex $giver_members $index] getLocation] giver_x giver_y
+      set distance [expr {abs($giver_x - $x) + abs($giver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $giver $index]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "scan_stitch: chain $taker holds no reset flop and no $domain chain can lend one"
+  }
+  lassign $best giver index
+  set giver_members [lindex $chains $giver 1]
+  set flop [lindex $giver_members $index]
+  lset giver_members $index $last_flop
+  lset chains $giver 1 $giver_members
+  lset chains $taker 1 end $flop
+  incr lent
+  puts "scan_stitch: chain $taker ends on [plain_name $flop] from chain $giver"
+}
+puts "scan_stitch: $lent chain ends lent by other chains"
+
 # Find or make the net on a pin
 proc pin_net {iterm name} {
   set net [$iterm getNet]
