@@ -111,6 +111,90 @@ layout-hash:
 clean-layout:
 	rm -rf $(addprefix $(BUILD)/,$(LAYOUT_STAGES) gds picture)
 
+# Hand-off views of each revision
+VIEW_REVISIONS = base eco
+base_layout = $(BUILD)/final
+eco_layout = $(BUILD)/eco
+VIEW_CORNERS = slow fast
+VIEW_MODES = func shift
+VIEW_THREADS = 4
+view_inputs = $(SDC) flow/views.tcl $(FLOW_COMMON)
+view_copies = $(DESIGN).gds $(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef)
+view_layout = $(DESIGN).odb $(view_copies)
+view_files = $(view_copies) $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc)
+
+.PHONY: views check-views views-hash $(foreach revision,$(VIEW_REVISIONS),views-$(revision) check-views-$(revision))
+
+views: $(addprefix views-,$(VIEW_REVISIONS))
+
+check-views: $(addprefix check-views-,$(VIEW_REVISIONS))
+
+views-hash:
+
+# Run the view sessions and their check on four threads
+$(BUILD)/views/%: PNR_THREADS = $(VIEW_THREADS)
+check-views-%: PNR_THREADS = $(VIEW_THREADS)
+
+# Hash a revision's layout and the view scripts
+# The layout is read as it stands and never rebuilt from here, so its files
+# are hashed by the recipe and are no prerequisites.
+define view_hash_rule
+$(BUILD)/views/$(1)/inputs.sha256: $(view_inputs) views-hash
+	@mkdir -p $$(@D)
+	@for file in $(addprefix $($(1)_layout)/,$(view_layout)); do \
+	   test -s $$$$file || { echo "views: $$$$file is missing, so the $(1) revision has no views"; exit 1; }; \
+	 done
+	@sha256sum $(view_inputs) $(addprefix $($(1)_layout)/,$(view_layout)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "views: $(1) inputs changed"; fi
+endef
+
+# Copy a view from the revision's layout
+define view_copy_rule
+$(BUILD)/views/$(1)/$(2): $(BUILD)/views/$(1)/inputs.sha256
+	@rm -f $$@
+	@start=$$$$(date +%s); cp $($(1)_layout)/$(2) $$@; status=$$$$?; \
+	 echo "views: $(1) $(2), exit $$$$status after $$$$(( $$$$(date +%s) - start )) s"; \
+	 test $$$$status -eq 0
+endef
+
+# Write a view in a session of its own
+define view_session_rule
+$(BUILD)/views/$(1)/$(2): $(BUILD)/views/$(1)/inputs.sha256
+	@echo "views: $(1) $(2), starting with $$(PNR_THREADS) threads"
+	@rm -f $$@
+	@start=$$$$(date +%s); \
+	 VIEWS_SOURCE=$($(1)_layout) VIEWS_DIR=$(BUILD)/views/$(1) $(3) \
+	   $$(PNR) flow/views.tcl > $(BUILD)/views/$(1)/$(4).log 2>&1; status=$$$$?; \
+	 echo "views: $(1) $(2), exit $$$$status after $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/views/$(1)/$(4).log; \
+	 test $$$$status -eq 0 && test -s $$@ || { tail -20 $(BUILD)/views/$(1)/$(4).log; exit 1; }
+endef
+
+# Build and check one revision's views
+# The check reads the abstract and models in one session and the netlist,
+# parasitics and constraints in another.
+define view_revision_rule
+views-$(1): $(addprefix $(BUILD)/views/$(1)/,$(view_files))
+	@echo "views: $(1) revision in $(BUILD)/views/$(1)"
+
+check-views-$(1):
+	@mkdir -p $(BUILD)/views/$(1)
+	@for part in block netlist; do \
+	   echo "check-views: $(1) $$$$part views"; \
+	   VIEWS_DIR=$(BUILD)/views/$(1) VIEWS_CHECK=$$$$part $$(PNR) scripts/check_views.tcl \
+	     > $(BUILD)/views/$(1)/check_$$$$part.log 2>&1; status=$$$$?; \
+	   grep "^check_views:" $(BUILD)/views/$(1)/check_$$$$part.log; \
+	   test $$$$status -eq 0 || exit 1; \
+	 done
+endef
+
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_hash_rule,$(revision))))
+$(foreach revision,$(VIEW_REVISIONS),$(foreach file,$(view_copies),$(eval $(call view_copy_rule,$(revision),$(file)))))
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_session_rule,$(revision),$(DESIGN).lef,VIEWS_STEP=abstract,abstract)))
+$(foreach revision,$(VIEW_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_session_rule,$(revision),$(DESIGN)_$(corner).lib,VIEWS_STEP=model VIEWS_CORNER=$(corner) SIGNOFF_MODE=func,model_$(corner)))))
+$(foreach revision,$(VIEW_REVISIONS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_session_rule,$(revision),$(DESIGN)_$(mode).sdc,VIEWS_STEP=constraints SIGNOFF_MODE=$(mode),constraints_$(mode)))))
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_revision_rule,$(revision))))
+
 # Reference model runs
 MODEL_DIR = $(BUILD)/model
 MODEL_DEPTHS = 2 8 12

@@ -134,17 +134,68 @@ TopMetal2 is free for the chip.
 Hand-off views
 --------------
 
-=========  =================================================================
-View       Contents
-=========  =================================================================
-GDS        Full layout, with the cells and SRAMs merged
-LEF        Abstract: outline, pins, and obstructions from Metal1 to TopMetal1
-Liberty    Timing model of the ports at the slow and fast corners
-Netlist    Verilog netlist of the routed block, with the scan chains stitched
-SPEF       Parasitics extracted from the routed block
-SDC        Constraints of the ``func`` and ``shift`` modes
-=========  =================================================================
+``make views`` builds the views of both revisions, those of the base revision
+in ``build/views/base/`` and those of the ECO revision in
+``build/views/eco/``. ``make views-base`` and ``make views-eco`` build one
+revision each. The views are taken from the revision's routed layout as it
+stands (``build/final/`` for the base revision, ``build/eco/`` for the ECO
+revision), and the layout is never rebuilt from here. A view is written again
+only when the content of the layout or of the view scripts changes, and a
+revision whose layout is missing fails. ``make check-views`` reads every view
+back in fresh router sessions and fails on a view that is missing or can't be
+read.
 
-``make handoff`` writes these views into ``build/handoff/``, for the base
-revision and for the ECO revision. They are built by the flow's later stages
-(routing, extraction and the GDS merge) and are not available yet.
+==============================  ==========================================  ==============================================
+File                            Made from                                   Read back
+==============================  ==========================================  ==============================================
+``stub_router.gds``             The revision's merged GDS, copied           GDSII header record only
+``stub_router.v``               The routed netlist without fill cells,      Linked with the cells' and SRAM's LEF and
+                                copied                                      Liberty
+``stub_router.lef``             Abstract of the routed database             LEF reader, pins and obstructions counted by
+                                                                            edge and layer
+``stub_router_slow.lib``        Timing model, slow corner alone loaded,     Linked as a macro in a small top, one path
+                                with the slow parasitics                    into the block and one out of it timed
+``stub_router_fast.lib``        Timing model, fast corner alone loaded,     As the slow model, at the fast corner
+                                with the fast parasitics
+``stub_router_slow.spef``,      The revision's extracted parasitics,        Read against the netlist, every driver
+``stub_router_fast.spef``       copied                                      annotated
+``stub_router_func.sdc``,       Constraints of each mode, resolved on the   Read against the netlist with the
+``stub_router_shift.sdc``       routed database at both corners             parasitics, both modes timed at both corners
+==============================  ==========================================  ==============================================
+
+The abstract gives the outline, the signal pins on the edges and layers
+listed under Pins and port timing, and one obstruction over the whole block
+on each layer from Metal1 to Metal5. ``VDD`` and ``VSS`` are pins made of the
+block's TopMetal1 straps. TopMetal1 carries no obstruction, so that the
+chip's vias can land anywhere on these pins, but it belongs to the block all
+the same, as stated under Power.
+
+Each timing model is written in a session that loads only its own corner,
+because with both corners loaded the fast model takes the slow corner's
+clock-to-output times and hides hold misses at the chip. The models are
+written without the constraints' input driver (``sg13g2_buf_4`` on every
+input). The chip times its own drivers into the block's pins, and on the
+clock pins that driver would be counted into every check and clock-to-output
+time. The models give the clock insertion delay from each clock pin to the
+registers as a minimum and a maximum, and the chip's clock tree must allow
+for it.
+
+The constraint files are the block's own constraints as sign-off reads them.
+Each port budget refers to a register clock pin near the mean clock arrival,
+so the files can be read without the sign-off command's procedures. Their
+driving cell names the slow corner's cell library, so read them with that
+library loaded.
+
+When you place the block, you must meet what the sections above require of
+the chip. The ``core_clk`` and ``cfg_clk`` pins must stay within the skew given
+under Clocks at every corner. The block's sign-off times the paths between
+the two clocks inside it as synchronous, and the models can't show a miss on
+such a path. ``VDD`` and ``VSS``
+are reached only through the TopMetal1 pins, from the chip's TopMetal2 straps
+at the pitch and positions given under Power, with a via at every crossing.
+The chip's own drop to those feed points must stay within its share of the
+limit given there.
+
+The two revisions differ in the fill-threshold field SECTOR_CONTROL[10:8],
+which only the ECO revision has, and how that shows in its views is given
+here once the ECO revision is built.
