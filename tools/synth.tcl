@@ -37,9 +37,10 @@ set_reset_inputs {core_rst_n cfg_rst_n}
 
 # Read the RTL, package first
 set buffer_depth [expr {[info exists ::env(BUFFER_DEPTH)] ? $::env(BUFFER_DEPTH) : 8}]
-set package rtl/stub_router_pkg.sv
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set package $rtl_dir/stub_router_pkg.sv
 set sources [list $package]
-foreach file [lsort [glob rtl/*.sv]] {
+foreach file [lsort [glob $rtl_dir/*.sv]] {
   if {$file ne $package} {
     lappend sources $file
   }

@@ -9,8 +9,9 @@ SLOW_CELL_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SLOW_SRAM_LIB = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # RTL in reading order, package first
-RTL_PACKAGE = rtl/stub_router_pkg.sv
-RTL_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+RTL_DIR = rtl
+RTL_PACKAGE = $(RTL_DIR)/stub_router_pkg.sv
+RTL_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
 # Synthesis
 BUFFER_DEPTH ?= $(shell sed -n "s/.*parameter int BUFFER_DEPTH = \([0-9]*\).*/\1/p" rtl/stub_router.sv)
@@ -54,7 +55,7 @@ $(SYNTH_HASH): synth-hash
 $(SYNTH_NETLIST): $(SYNTH_HASH)
 	@echo "synthesis: BUFFER_DEPTH $(BUFFER_DEPTH), $(SYNTH_THREADS) threads"
 	@rm -f $@
-	@{ SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) BUFFER_DEPTH=$(BUFFER_DEPTH) \
+	@{ SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) BUFFER_DEPTH=$(BUFFER_DEPTH) RTL_DIR=$(RTL_DIR) \
 	   $(SYNTH) $(SYNTH_SCRIPT) 2>&1; echo $$? > $(SYNTH_DIR)/synth.status; } | tee $(SYNTH_DIR)/synth.log
 	@status=$$(cat $(SYNTH_DIR)/synth.status); \
 	 if [ "$$status" != 0 ]; then echo "synthesis: failed with exit $$status"; exit 1; fi
@@ -152,7 +153,8 @@ scan-shift:
 	@test -s $(PLACED_DB) && test -s $(SCAN_CHAIN_ORDER) || { echo "scan-shift: no placed layout, run make place"; exit 1; }
 	@mkdir -p $(SCAN_SIM_DIR)
 	@echo "scan-shift: writing $(SCAN_SIM_DIR)/stub_router.v"
-	@$(PNR) tests/write_netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1 || { cat $(SCAN_SIM_DIR)/netlist.log; exit 1; }
+	@NETLIST_DB=$(PLACED_DB) NETLIST_OUT=$(SCAN_SIM_DIR)/stub_router.v \
+	 $(PNR) tests/write_netlist.tcl > $(SCAN_SIM_DIR)/netlist.log 2>&1 || { cat $(SCAN_SIM_DIR)/netlist.log; exit 1; }
 	@awk '!/^#/ { count[$$1]++ } \
 	  END { printf "localparam int CHAINS = %d;\nlocalparam int CHAIN_LENGTH [CHAINS] = %c{", length(count), 39; \
 	        for (c = 0; c < length(count); c++) printf "%s%d", (c ? ", " : ""), count[c]; print "};" }' \
