@@ -8,10 +8,10 @@ read_lef $SC_LEF
 foreach lef $ADDITIONAL_LEFS {
   read_lef $lef
 }
-read_db $RESULTS_DIR/place/$DESIGN_NAME.odb
+read_db $::env(NETLIST_DB)
 
 # Write the netlist with the stitched chains
-set netlist $RESULTS_DIR/scan_sim/$DESIGN_NAME.v
+set netlist $::env(NETLIST_OUT)
 file mkdir [file dirname $netlist]
 write_verilog $netlist
 puts "write_netlist: wrote $netlist"
