@@ -158,13 +158,15 @@ set SRAM_HOLD_MARGIN 0.1
 # Global routing
 # Metal2 and Metal3 carry the pin access of the cells and SRAMs. Keeping them
 # lightly loaded lets the detailed router finish in about half the time.
-# Metal4 and Metal5 keep a tenth in reserve. With 0.15 single gcell edges
-# were left one track over.
+# Metal4 keeps a tenth in reserve. With 0.15 single gcell edges were left one
+# track over. Metal5 keeps none, because the gcells along the SRAM pin edges
+# at the channel mouths were left one horizontal track short with a tenth
+# reserved there, and Metal5 carries no pin access.
 set GLOBAL_ROUTE_ADJUSTMENTS {
   Metal2 0.65
   Metal3 0.5
   Metal4 0.1
-  Metal5 0.1
+  Metal5 0.0
 }
 set ROUTE_CONGESTION_ROUNDS 100
 
