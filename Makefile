@@ -222,8 +222,13 @@ ci-early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
 # Run every CI step, the layout at full size as far as the flow goes
-ci: reference ci-function four-state check-resets place check-floorplan scan-shift ci-early check-layout equiv equiv-final
+ci: reference ci-function four-state check-resets place check-floorplan scan-shift four-state-placed ci-early check-layout equiv equiv-final
 	@echo "ci: every step passed"
+
+# Four-state run of the placed netlist that make scan-shift writes
+.PHONY: four-state-placed
+four-state-placed:
+	@$(MAKE) --no-print-directory four-state FOUR_STATE_VIEWS=placed
 
 # Check that no register read by the other clock domain has an asynchronous reset
 .PHONY: check-resets
