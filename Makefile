@@ -111,6 +111,132 @@ layout-hash:
 clean-layout:
 	rm -rf $(addprefix $(BUILD)/,$(LAYOUT_STAGES) gds picture)
 
+# Fill-threshold revision
+# The patches in eco/ apply to a copy of the RTL, the model, the testbench
+# and the design description. The copy is synthesized, and the difference
+# between its netlist and the routed base's becomes a patch script that the
+# layout stage applies to the routed base database.
+ECO_DIR = $(BUILD)/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_BASE = $(BUILD)/final
+eco_inputs = $(ECO_NETLIST) $(ECO_BASE)/$(DESIGN).odb $(ECO_BASE)/$(DESIGN).v scripts/eco_patch.py \
+  $(SDC) flow/eco.tcl $(FLOW_COMMON)
+eco_gds_inputs = $(ECO_DIR)/$(DESIGN).def flow/gds.py
+
+.PHONY: eco eco-source eco-synth eco-hash
+
+eco: $(ECO_DIR)/$(DESIGN).gds
+
+eco-source: $(ECO_SOURCE)/design.json
+
+eco-synth: $(ECO_NETLIST)
+
+eco-hash:
+
+# Copy and patch the sources
+$(ECO_DIR)/source.sha256: eco-hash
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) design.json $(sort $(wildcard rtl/* model/* tb/*)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco: sources changed"; fi
+
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha256
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r rtl model tb design.json $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	   echo "eco: applying $$patch"; \
+	   patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; \
+	 done
+	@sed -i -E 's#"(rtl|model|tb)/#"$(ECO_SOURCE)/\1/#g' $(ECO_SOURCE)/design.json
+
+# Synthesize the patched copy
+# The synthesis rule runs in a make of its own, where the netlist is its target.
+ifneq ($(RTL_DIR),$(ECO_SOURCE)/rtl)
+$(ECO_NETLIST): $(ECO_SOURCE)/design.json
+	@$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_SOURCE)/rtl SYNTH_DIR=$(ECO_SYNTH_DIR)
+endif
+
+# Write the patch script and apply it to the routed base
+$(ECO_DIR)/inputs.sha256: $(eco_inputs) eco-hash
+	@sha256sum $(eco_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco: inputs changed"; fi
+
+$(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sha256
+	@rm -f $@
+	python3 scripts/eco_patch.py --liberty $(SLOW_CELL_LIB) --liberty $(SLOW_SRAM_LIB) \
+	  --routed $(ECO_BASE)/$(DESIGN).v --routed-def $(ECO_BASE)/$(DESIGN).def --patched $(ECO_NETLIST) \
+	  --scan-flop sg13g2_sdfrbpq_1 --tcl $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/patch.txt
+	@echo "eco: starting with $(PNR_THREADS) threads"
+	@start=$$(date +%s); \
+	 $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log; status=$${PIPESTATUS[0]}; \
+	 echo "eco: exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/eco.log; \
+	 test $$status -eq 0 && test -s $@
+
+$(ECO_DIR)/$(DESIGN).def: $(ECO_DIR)/$(DESIGN).odb
+
+$(ECO_DIR)/gds.sha256: $(eco_gds_inputs) eco-hash
+	@sha256sum $(eco_gds_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/gds.sha256
+	@echo "eco: merging the GDS"
+	@rm -f $@
+	@$(GDS_MERGE) -rd def_file=$(ECO_DIR)/$(DESIGN).def -rd gds_file=$@ > $(ECO_DIR)/gds.log 2>&1; \
+	 status=$$?; tail -3 $(ECO_DIR)/gds.log; test $$status -eq 0 && test -s $@
+
+# Checks of the patched copy and its layout
+.PHONY: equiv-eco scan-shift-eco four-state-eco
+equiv-eco: $(ECO_DIR)/$(DESIGN).odb
+	@$(MAKE) --no-print-directory equiv-final RTL_DIR=$(ECO_SOURCE)/rtl SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  FINAL_NETLIST=$(ECO_DIR)/$(DESIGN).v EQUIV_FINAL_DIR=$(shell readlink -f $(ECO_DIR))/equiv_final
+
+scan-shift-eco: $(ECO_DIR)/$(DESIGN).odb
+	@$(MAKE) --no-print-directory scan-shift PLACED_DB=$(ECO_DIR)/$(DESIGN).odb \
+	  SCAN_CHAIN_ORDER=$(ECO_DIR)/scan_chains.txt SCAN_SIM_DIR=$(ECO_DIR)/scan_sim
+
+# Testbench of the patched copy
+# The copy's design description holds twelve runs, the limit of the sign-off
+# command. The base runs left out of it stand in its sign-off as an extra
+# bench and are listed here, so that every run of the revision is built and run.
+ECO_BENCH_DIR = $(ECO_DIR)/bench
+ECO_EXTRA_RUNS = "+test=overlap" "+test=single_group" "+test=bank_full" "+test=core_reset" "+test=cfg_reset" \
+  "+test=random +seed=2"
+eco_design_field = python3 -c "import json; design = json.load(open('$(ECO_SOURCE)/design.json')); print($(1))"
+
+.PHONY: eco-bench
+eco-bench: $(ECO_SOURCE)/design.json
+	@mkdir -p $(ECO_BENCH_DIR)/runs
+	@echo "eco-bench: building the testbench of the patched copy"
+	@start=$$(date +%s); \
+	 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	   --top-module stub_router_tb --Mdir $(ECO_BENCH_DIR) -o stub_router_tb $(CELL_MODELS) $(SRAM_MODELS) \
+	   $$($(call eco_design_field,' '.join(design['files'] + design['bench']['files']))) \
+	   > $(ECO_BENCH_DIR)/build.log 2>&1; status=$$?; \
+	 echo "eco-bench: build exit $$status after $$(( $$(date +%s) - start )) s"; \
+	 test $$status -eq 0 || { tail -20 $(ECO_BENCH_DIR)/build.log; exit 1; }
+	@$(call eco_design_field,'\n'.join(design['bench']['plusargs'])) > $(ECO_BENCH_DIR)/runs.txt
+	@for run in $(ECO_EXTRA_RUNS); do echo "$$run"; done >> $(ECO_BENCH_DIR)/runs.txt
+	@period=$$($(call eco_design_field,design['clocks'][0]['period_ns'])); \
+	 limit=$$($(call eco_design_field,design['bench']['seconds'])); \
+	 failed=0; total=0; \
+	 while read -r run; do \
+	   name=$$(echo "$$run" | sed -e 's/+//g' -e 's/ /,/g'); \
+	   log=$(ECO_BENCH_DIR)/runs/$$name.log; \
+	   start=$$(date +%s%N); \
+	   $(ECO_BENCH_DIR)/stub_router_tb $$run +period_ns=$$period < /dev/null > $$log 2>&1; status=$$?; \
+	   elapsed=$$(( ($$(date +%s%N) - start) / 10000000 )); total=$$(( total + elapsed )); \
+	   last=$$(grep -v "^- " $$log | tail -1); \
+	   if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then result=PASS; \
+	   else result=FAIL; failed=$$(( failed + 1 )); fi; \
+	   printf "eco-bench: %-24s %3d.%02d s  %s\n" $$name $$(( elapsed / 100 )) $$(( elapsed % 100 )) $$result; \
+	 done < $(ECO_BENCH_DIR)/runs.txt; \
+	 printf "eco-bench: %d runs, %d failed, %d.%02d s in all, limit %s s\n" $$(wc -l < $(ECO_BENCH_DIR)/runs.txt) \
+	   $$failed $$(( total / 100 )) $$(( total % 100 )) $$limit; \
+	 test $$failed -eq 0 && test $$total -lt $$(( limit * 100 ))
+
 # Hand-off views of each revision
 VIEW_REVISIONS = base eco
 base_layout = $(BUILD)/final
