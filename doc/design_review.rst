@@ -168,3 +168,158 @@ given ``depth``.
        and the constraints add 100 ps to the setup and hold uncertainty of
        every path between the clocks.
      - SDC uncertainty between ``core_clk`` and ``cfg_clk``
+
+Fill-threshold revision
+-----------------------
+
+The specification of the fill-threshold revision was reviewed twice before
+its RTL change was written, each time by a reviewer who had no part in it and
+was given only the requirements and that specification. E1 to E12 are the
+first review's findings and E13 to E20 the second's, on the text as fixed
+after the first. Runs named ``threshold_*`` are runs of the revision's
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - major
+     - With a cap of 240 and a value of 7, an inner stub is granted at a fill
+       of 239. If closed[b] were set only a cycle later, the bank would be
+       restricted at 240 and could take a 241st stub.
+     - closed[b] is set in the cycle in which written[b] reaches the cap, and
+       only a new cap value is taken a cycle late. Restriction requires
+       closed[b] clear, and no grant goes to a closed bank.
+     - ``threshold_levels`` (cap 223, 224, 225 and 240)
+   * - E2
+     - minor
+     - A threshold write lands while stubs meet the fill. The text gave only a
+       latest cycle and did not say whether all sectors change together.
+     - The threshold changes at one ``cfg_clk`` edge, that of a cap written by
+       the same access, for every sector at once.
+     - ``threshold_write``, ``threshold_registers``
+   * - E3
+     - minor
+     - The value changes from 4 to 7 at a fill of 150. That frame holds outer
+       stubs above the new level, against the claim about addresses.
+     - The claim holds only for frames without a change, and the text says
+       that a change is not aligned with frames. A copy of the value per bank
+       and frame was not built, because it needs 48 new registers and their
+       clock leaves.
+     - ``threshold_write``
+   * - E4
+     - minor
+     - A configuration reset is asserted while outer stubs are being removed.
+       The cycle in which the rule ends was not given.
+     - The threshold clears at the third ``cfg_clk`` edge after the pin
+       falls, with the cap.
+     - ``threshold_resets``
+   * - E5
+     - minor
+     - A core reset is released in mid-frame with the value at 4. It was not
+       said whether the partial first frame is restricted.
+     - The rule applies in every cycle after release, with written[b]
+       counting from 0.
+     - ``threshold_resets``
+   * - E6
+     - minor
+     - A frame ends at 231 with the value at 7. SECTOR_FULL_DROPS rises though
+       the bank never reached its cap.
+     - The text states that with the rule on the counter holds rule removals
+       and cap drops together. A counter of its own was not built, because
+       eight 32-bit counters exceed what the change may add.
+     - ``threshold_meet`` (removals equal the counter's rise)
+   * - E7
+     - minor
+     - No figure was given for the full workload with the rule on.
+     - The section Throughput gives the form of the figure, and the workload
+       run stays at a value of 0.
+     - ``threshold_workload`` (1,890 stubs per frame, 52% inner)
+   * - E8
+     - minor
+     - A table entry's layer is rewritten while its stub is queued.
+     - The layer is taken at lookup and travels with the stub.
+     - ``threshold_workload``
+   * - E9
+     - editorial
+     - "Exactly as the base revision" ignored the read-back of the field.
+     - Reworded.
+     - ``threshold_registers``
+   * - E10
+     - editorial
+     - The number of removals per cycle was stated wrongly.
+     - The rule now removes only the granted stub, one per sector and cycle.
+     - ``threshold_meet``
+   * - E11
+     - editorial
+     - accepted[b] was used but not defined.
+     - Defined under Base behaviour used here.
+     - None needed
+   * - E12
+     - editorial
+     - Raising the level to exactly the fill was not decided by the wording.
+     - Reworded as at or below, and above, the current fill.
+     - ``threshold_write``
+   * - E13
+     - major
+     - Groups 0 to 2 carry only outer layers and group 3 only inner ones, with
+       a value of 7 and the full workload. Removals take grants, so the
+       reserved slots fill at one inner stub in four cycles and some stay
+       empty at the cutoff.
+     - None in the design: removing outer heads in every queue in parallel
+       changes the queues' control and the bank write path. In one trial with
+       the same patch script it added 3,364 cells and removed 979, twice the
+       change of the granted-stub rule in that trial, against a limit of
+       1,295. The loss is stated under Throughput for the firmware group to
+       weigh.
+     - ``threshold_workload`` (12.2 of 16 reserved slots filled on average)
+   * - E14
+     - minor
+     - The figure with the rule on depends on the layer mix, which the text
+       did not fix.
+     - Throughput gives the figure's form, and the run records its mix and
+       share.
+     - ``threshold_workload``
+   * - E15
+     - minor
+     - One write sets the cap to 224 and the value to 7 at a fill of 224. The
+       cycles in which each takes effect were not related.
+     - The threshold is used from the edge and the cap from the cycle after,
+       as in the base revision.
+     - ``threshold_write`` (field and cap in one access)
+   * - E16
+     - minor
+     - Only a latest edge was given for a change, and no read-back rule.
+     - The edge is that of the cap, and a read accepted after
+       ``axi_bvalid`` returns the new value.
+     - ``threshold_registers`` (reads 0 to 5 cycles after a write)
+   * - E17
+     - minor
+     - "Write the field while no frame is in progress" can't be followed with
+       back-to-back frames, and a write can mix the frame before.
+     - Reworded: one write mixes at most one frame of each bank, possibly the
+       one before the write.
+     - ``threshold_write`` (a write before the previous frame's cutoff)
+   * - E18
+     - minor
+     - The claim that software can separate rule removals from cap drops was
+       false, since the counters add over frames.
+     - Removed; the text says the counters don't separate them.
+     - None needed
+   * - E19
+     - editorial
+     - A cap of 200 with a level of 224 was said to close at L.
+     - Reworded: the bank closes at its cap, no later than L.
+     - ``threshold_levels``
+   * - E20
+     - editorial
+     - A read during a configuration reset can't happen, and restriction
+       needs the bank open.
+     - Reworded.
+     - ``threshold_resets``

@@ -167,13 +167,14 @@ cycle is granted. Outer-layer stubs therefore keep competing for the grant
 after the level is reached, and the reserved slots fill only at the rate at
 which the round-robin order reaches inner-layer stubs. For example, with a
 threshold of 7, a cap of 240 and the full workload, a sector whose groups 0
-to 2 carry only outer layers and group 3 only layers 0 and 1 writes about
-one inner-layer stub every four cycles from the cycle in which it reaches
-224. About 11 of the 16 reserved slots are filled before the cutoff, and the
-rest of group 3's stubs of that frame become cutoff drops. A bank that is
-restricted but below its cap at the end of its frame keeps the older bank's
-preference until its cutoff, so its removals can delay the next frame's
-first grants by up to 13 cycles.
+to 2 carry only outer layers and group 3 only layers 0 and 1 writes at most
+one inner-layer stub every four cycles once it reaches 224, and fewer when
+the frame before still holds the grant. Many of the 16 reserved slots then
+stay empty, and the rest of group 3's stubs of that frame become cutoff
+drops. A bank that is restricted but below its cap at the end of its frame
+keeps the older bank's preference until its cutoff, so its removals can
+delay the next frame's first grants by up to 13 cycles. How many reserved
+slots fill therefore depends on how the layers are spread over the groups.
 
 Removing outer-layer heads without the grant, in parallel in every queue,
 would fill the reserved slots at the full rate. It was not built, because it
