@@ -248,6 +248,11 @@ proc legalize_new {} {
 legalize_new
 
 # Repair the new logic only
+# The flags that the rule reads sit in queue-entry flops that nothing read
+# before, so the placer put them anywhere in their queue. Their new wires
+# are repaired to the kit's slew limit alone, not to the base's margin,
+# which would put a buffer on nearly every one.
+set eco_slew_margin 0
 # Start cells and the nets that the change leaves alone stay as they are, so
 # repairs buffer the reconnected nets and size the new cells alone. The
 # threshold register drives every sector's compare across the die.
@@ -263,7 +268,7 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
-repair_design -slew_margin $SLEW_MARGIN
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
 legalize_new
 foreach inst [$block getInsts] {
@@ -315,6 +320,7 @@ check_antennas -report_file $eco_dir/antenna.rpt
 filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/design_rules.txt
 save_stage eco
 write_verilog -remove_cells $FILL_CELLS $eco_dir/$DESIGN_NAME.v
 write_sdc $eco_dir/$DESIGN_NAME.sdc

@@ -22,7 +22,10 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 2048
+WIDTH = 4096
+STRUCTURED = WIDTH // 4
+TRUSTED = 64
+RANDOM = WIDTH - STRUCTURED
 MASK = (1 << WIDTH) - 1
 
 # Functional mode: scan off
@@ -72,6 +75,12 @@ def parse_liberty(paths):
                 kind = "seq"
             cells[name] = {"inputs": inputs, "outputs": outputs, "kind": kind}
     return cells
+
+
+def informative(value):
+    """Values with few ones or few zeros match unrelated logic by chance."""
+    ones = bin(value).count("1")
+    return TRUSTED <= ones <= WIDTH - TRUSTED
 
 
 def is_input(info, pin):
@@ -236,27 +245,71 @@ def normal(name):
     return name
 
 
-def source_value(key):
-    """Random values of one source: a third uniform, a third sparse, a third dense."""
-    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
-    generator = random.Random(seed)
-    third = WIDTH // 3
-    uniform = generator.getrandbits(WIDTH)
-    sparse = generator.getrandbits(WIDTH) & generator.getrandbits(WIDTH) & generator.getrandbits(WIDTH)
-    dense = generator.getrandbits(WIDTH) | generator.getrandbits(WIDTH) | generator.getrandbits(WIDTH)
+def _generator(*parts):
+    text = "\0".join(parts)
+    return random.Random(int.from_bytes(hashlib.sha256(text.encode()).digest()[:8], "little"))
+
+
+_shared_bases = {}
+_group_values = {}
+
+
+def _structured_bits(key, salt):
+    """Bits of the last quarter of the patterns, drawn byte by byte.
+
+    Every bus is cut into bytes, and in each pattern every byte takes a value
+    near one base value that all buses share, or a random one. Compares and
+    sums of two buses (a count against its limit, a count plus one) then meet
+    their edge cases often, which independent random bits almost never do.
+    """
+    name = key.split(":", 1)[1].rsplit("/", 1)[0]
+    match = re.match(r"(.*)\[(\d+)\]$", name)
+    stem, index = (match.group(1), int(match.group(2))) if match else (name, 0)
+    group = (salt, stem, index // 8)
+    if group not in _group_values:
+        if salt not in _shared_bases:
+            generator = _generator("base", salt)
+            _shared_bases[salt] = [generator.getrandbits(8) for _ in range(STRUCTURED)]
+        bases = _shared_bases[salt]
+        generator = _generator("group", salt, stem, str(index // 8))
+        values = []
+        for base in bases:
+            if generator.random() < 0.25:
+                values.append(generator.getrandbits(8))
+            else:
+                values.append((base + generator.randint(-2, 2)) & 0xFF)
+        _group_values[group] = values
+    bit = index % 8
+    text = "".join("1" if (value >> bit) & 1 else "0" for value in reversed(_group_values[group]))
+    return int(text, 2)
+
+
+def source_value(key, salt=""):
+    """Random values of one source.
+
+    The first three quarters are a third uniform, a third sparse and a third
+    dense bits. The last quarter is drawn by bytes of buses.
+    """
+    generator = _generator(salt, key)
+    third = RANDOM // 3
+    uniform = generator.getrandbits(RANDOM)
+    sparse = generator.getrandbits(RANDOM) & generator.getrandbits(RANDOM) & generator.getrandbits(RANDOM)
+    dense = generator.getrandbits(RANDOM) | generator.getrandbits(RANDOM) | generator.getrandbits(RANDOM)
     low = (1 << third) - 1
     middle = ((1 << (2 * third)) - 1) ^ low
-    high = MASK ^ low ^ middle
-    return (uniform & low) | (sparse & middle) | (dense & high)
+    high = ((1 << RANDOM) - 1) ^ low ^ middle
+    bits = (uniform & low) | (sparse & middle) | (dense & high)
+    return bits | (_structured_bits(key, salt) << RANDOM)
 
 
 class Simulation:
     """Values of every net, with register outputs and inputs as sources."""
 
-    def __init__(self, netlist, library, zero=()):
+    def __init__(self, netlist, library, zero=(), salt=""):
         self.netlist = netlist
         self.library = library
         self.zero = set(zero)
+        self.salt = salt
         self.order = []
         self.driver = {}
         self.loads = defaultdict(list)
@@ -283,7 +336,7 @@ class Simulation:
             if base in CONSTANT_INPUTS:
                 self.value[port] = MASK if CONSTANT_INPUTS[base] else 0
             else:
-                self.value[port] = source_value("port:" + port)
+                self.value[port] = source_value("port:" + port, self.salt)
         pending = {}
         ready = []
         for name, (cell, pins) in netlist.instances.items():
@@ -294,7 +347,7 @@ class Simulation:
                         if name in self.zero:
                             self.value[net] = 0
                         else:
-                            self.value[net] = source_value("reg:%s/%s" % (register_key(name), pin))
+                            self.value[net] = source_value("reg:%s/%s" % (register_key(name), pin), self.salt)
                 continue
             if not info["outputs"]:
                 continue
@@ -403,32 +456,32 @@ def buffer_like(library, cell):
     return info["kind"] == "comb" and len(info["inputs"]) == 1 and outputs == [info["inputs"][0]]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--liberty", action="append", required=True)
-    parser.add_argument("--routed", required=True, help="netlist of the routed layout")
-    parser.add_argument("--routed-def", required=True)
-    parser.add_argument("--patched", required=True, help="netlist synthesized from the patched RTL")
-    parser.add_argument("--scan-flop", required=True, help="scan twin of the patched netlist's flops")
-    parser.add_argument("--inverter", default="sg13g2_inv_1")
-    parser.add_argument("--max-fanout", type=int, default=8)
-    parser.add_argument("--prefix", default="eco_")
-    parser.add_argument("--tcl", required=True)
-    parser.add_argument("--report", required=True)
-    arguments = parser.parse_args()
-
-    library = parse_liberty(arguments.liberty)
-    print("eco_patch: reading the netlists", flush=True)
-    routed = Netlist(arguments.routed)
-    patched = Netlist(arguments.patched)
-    print("eco_patch: simulating %d and %d cells with %d patterns"
-          % (len(routed.instances), len(patched.instances), WIDTH), flush=True)
-    old = Simulation(routed, library)
-    new = Simulation(patched, library)
-    locations = read_locations(arguments.routed_def)
-
+def build_patch(arguments, library, routed, patched, old, new, locations, forced):
+    """Work out the patch; the observed pins in forced get their cones copied."""
     old_sinks = sinks(old)
     new_sinks = sinks(new)
+
+    # New registers: patched-netlist sequential cells missing from the routed one
+    routed_registers = {register_key(name) for name in routed.instances if old.is_sequential(name)}
+    new_registers = [name for name in patched.instances
+                     if new.is_sequential(name) and register_key(name) not in routed_registers]
+
+    # Nets that the new registers reach
+    tainted = set()
+    queue = [net for name in new_registers for pin, net in patched.instances[name][1].items()
+             if is_output(library[patched.instances[name][0]], pin)]
+    while queue:
+        net = queue.pop()
+        if net in tainted:
+            continue
+        tainted.add(net)
+        for load_name, _ in new.loads.get(net, []):
+            if not new.is_sequential(load_name):
+                cell, pins = patched.instances[load_name]
+                queue.extend(n for p, n in pins.items() if is_output(library[cell], p))
+
+    # Pins that differ, and pins behind the new registers whose values are
+    # too one-sided to show a difference
     changed = []
     added_sinks = []
     for key, (net, name, pin) in sorted(new_sinks.items()):
@@ -437,6 +490,8 @@ def main():
             continue
         old_net = old_sinks[key][0]
         if old.value[old_net] != new.value[net]:
+            changed.append(key)
+        elif net in tainted and not informative(new.value[net]):
             changed.append(key)
     removed_sinks = sorted(set(old_sinks) - set(new_sinks))
     print("eco_patch: %d observed pins differ, %d are new, %d are gone"
@@ -447,11 +502,6 @@ def main():
     for net, value in old.value.items():
         if net in old.driver or net in routed.inputs:
             by_value[value].append(net)
-
-    # New registers: patched-netlist sequential cells missing from the routed one
-    routed_registers = {register_key(name) for name in routed.instances if old.is_sequential(name)}
-    new_registers = [name for name in patched.instances
-                     if new.is_sequential(name) and register_key(name) not in routed_registers]
 
     # Substitute changed signals inside the routed logic
     # With the new registers at 0 the patched netlist behaves as the routed
@@ -468,7 +518,7 @@ def main():
         off = reference.value.get(net)
         if off is None or off == value or off in (0, MASK):
             continue
-        if off in by_value or (MASK ^ off) in by_value:
+        if informative(off) and (off in by_value or (MASK ^ off) in by_value):
             modified[net] = off
 
     def input_nets(instances, name):
@@ -602,6 +652,7 @@ def main():
             if len(left) > 1:
                 try_moves(left, net, inverted)
     changed = [key for key in changed if distance_now.get(key, 1) > 0]
+    changed += sorted(key for key in forced if key not in changed and key in old_sinks)
     print("eco_patch: %d loads moved to new versions, %d observed pins still differ"
           % (len(substitutions), len(changed)), flush=True)
 
@@ -636,6 +687,9 @@ def main():
             if new.is_sequential(driver_name) and driver_name in new_registers:
                 resolved[net] = ("new", net)
                 return resolved[net]
+        if value is not None and not informative(value) and net in new.driver \
+                and not new.is_sequential(new.driver[net][0]):
+            value = None
         if value in by_value:
             resolved[net] = ("old", by_value[value])
             return resolved[net]
@@ -820,39 +874,113 @@ def main():
 
     new_cells += inverter_cells
 
-    # Sweep the routed gates left without loads
-    load_count = {net: len(loads) for net, loads in old.loads.items()}
+    # Sweep the gates left without loads, routed and new alike, on the
+    # connections as patched
+    connections_of = {name: dict(pins) for name, (cell, pins) in routed.instances.items()}
+    cell_of = {name: cell for name, (cell, pins) in routed.instances.items()}
     for load_name, load_pin, target in moves:
-        if load_name == "port":
-            continue
-        previous = routed.instances[load_name][1][load_pin]
-        load_count[previous] -= 1
-    for _, _, connections, _, _ in new_cells:
-        for pin, net in connections:
-            if net in load_count:
-                load_count[net] += 1
+        if load_name != "port":
+            connections_of[load_name][load_pin] = target
+    for name, master, connections, _, _ in new_cells:
+        connections_of[name] = dict(connections)
+        cell_of[name] = master
+    loads_of = defaultdict(set)
+    driver_of = {}
+    for name, pins in connections_of.items():
+        info = library[cell_of[name]]
+        for pin, net in pins.items():
+            if is_output(info, pin):
+                driver_of[net] = name
+            else:
+                loads_of[net].add((name, pin))
     outputs = set(routed.outputs)
-    removed = []
-    queue = [net for net, count in load_count.items() if count == 0]
-    removed_set = set()
+    gone = set()
+    queue = list(connections_of)
     while queue:
-        net = queue.pop()
-        if net in outputs or net not in old.driver:
+        name = queue.pop()
+        if name in gone or library[cell_of[name]]["kind"] == "seq":
             continue
-        driver_name = old.driver[net][0]
-        if driver_name in removed_set or old.is_sequential(driver_name):
+        info = library[cell_of[name]]
+        driven = [net for pin, net in connections_of[name].items() if is_output(info, pin)]
+        if not driven or any(loads_of[net] or net in outputs for net in driven):
             continue
-        cell, pins = routed.instances[driver_name]
-        info = library[cell]
-        if any(load_count.get(net, 0) for p, net in pins.items() if is_output(info, p)):
-            continue
-        removed_set.add(driver_name)
-        removed.append(driver_name)
-        for pin, input_net in pins.items():
-            if is_input(info, pin):
-                load_count[input_net] -= 1
-                if load_count[input_net] == 0:
-                    queue.append(input_net)
+        gone.add(name)
+        for pin, net in connections_of[name].items():
+            if not is_output(info, pin):
+                loads_of[net].discard((name, pin))
+                if net in driver_of:
+                    queue.append(driver_of[net])
+    removed = [name for name in routed.instances if name in gone]
+    new_cells = [cell for cell in new_cells if cell[0] not in gone]
+    moves = [move for move in moves if move[0] == "port" or move[0] not in gone]
+    unused = {net for net in list(new_nets.values()) + list(inverted_of.values()) if net in driver_of and driver_of[net] in gone}
+    for key in [key for key, net in new_nets.items() if net in unused]:
+        del new_nets[key]
+    for key in [key for key, net in inverted_of.items() if net in unused]:
+        del inverted_of[key]
+
+    return (new_nets, inverted_of, new_cells, moves, removed, changed, added_sinks, removed_sinks,
+            new_registers, copied, connections_of, cell_of, gone)
+
+
+class PatchedNetlist:
+    """The routed netlist with a patch applied, for a second simulation."""
+
+    def __init__(self, routed, connections_of, cell_of, gone):
+        self.inputs = routed.inputs
+        self.outputs = routed.outputs
+        self.instances = {name: (cell_of[name], connections_of[name])
+                          for name in connections_of if name not in gone}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--routed", required=True, help="netlist of the routed layout")
+    parser.add_argument("--routed-def", required=True)
+    parser.add_argument("--patched", required=True, help="netlist synthesized from the patched RTL")
+    parser.add_argument("--scan-flop", required=True, help="scan twin of the patched netlist's flops")
+    parser.add_argument("--inverter", default="sg13g2_inv_1")
+    parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    library = parse_liberty(arguments.liberty)
+    print("eco_patch: reading the netlists", flush=True)
+    routed = Netlist(arguments.routed)
+    patched = Netlist(arguments.patched)
+    print("eco_patch: simulating %d and %d cells with %d patterns"
+          % (len(routed.instances), len(patched.instances), WIDTH), flush=True)
+    old = Simulation(routed, library)
+    new = Simulation(patched, library)
+    locations = read_locations(arguments.routed_def)
+
+    # Check the patch on values it was not worked out on, and copy the
+    # whole cone of every observed pin that still differs
+    forced = set()
+    for attempt in range(1, 5):
+        (new_nets, inverted_of, new_cells, moves, removed, changed, added_sinks, removed_sinks,
+         new_registers, copied, connections_of, cell_of, gone) = build_patch(
+            arguments, library, routed, patched, old, new, locations, forced)
+        patched_routed = PatchedNetlist(routed, connections_of, cell_of, gone)
+        failing = set()
+        for salt in ("check one ", "check two "):
+            check_old = Simulation(patched_routed, library, salt=salt)
+            check_new = Simulation(patched, library, salt=salt)
+            old_observed = sinks(check_old)
+            for key, (net, name, pin) in sinks(check_new).items():
+                if key in old_observed and check_old.value[old_observed[key][0]] != check_new.value[net]:
+                    failing.add(key)
+        print("eco_patch: check %d, %d observed pins differ on fresh values" % (attempt, len(failing)), flush=True)
+        if not failing:
+            break
+        if failing <= forced:
+            raise SystemExit("eco_patch: copied cones still differ: %s" % sorted(failing)[:5])
+        forced |= failing
+    else:
+        raise SystemExit("eco_patch: the patch still differs after %d checks" % attempt)
 
     # Write the patch
     with open(arguments.tcl, "w") as out:
