@@ -202,7 +202,7 @@ scan-shift-eco: $(ECO_DIR)/$(DESIGN).odb
 # command. The base runs left out of it stand in its sign-off as an extra
 # bench and are listed here, so that every run of the revision is built and run.
 ECO_BENCH_DIR = $(ECO_DIR)/bench
-ECO_EXTRA_RUNS = "+test=overlap" "+test=single_group" "+test=bank_full" "+test=core_reset" "+test=cfg_reset" \
+ECO_EXTRA_RUNS = "+test=overlap" "+test=single_group" "+test=core_reset" "+test=cfg_reset" "+test=random +seed=1" \
   "+test=random +seed=2"
 eco_design_field = python3 -c "import json; design = json.load(open('$(ECO_SOURCE)/design.json')); print($(1))"
 
@@ -367,5 +367,35 @@ check-resets: $(SYNTH_NETLIST)
 signoff-run: $(BUILD)/final/$(DESIGN).gds
 	$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN)
 
+signoff-run-eco: $(ECO_DIR)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN)_eco.toml -j 8 --out $(BUILD)/signoff/$(DESIGN)_eco
+
+# Check that the generated sign-off inputs match the layouts they come from
+.PHONY: check-generated eco-frozen
+check-generated: $(BUILD)/final/$(DESIGN).def $(ECO_DIR)/$(DESIGN).odb
+	@python3 scripts/power_sources.py $(BUILD)/final/$(DESIGN).def $(BUILD)/power_sources.toml
+	@python3 scripts/eco_frozen.py --report $(ECO_DIR)/patch.txt --start $(BUILD)/final/$(DESIGN).def \
+	  --output $(ECO_DIR)/frozen.toml
+	@cmp signoff/power_sources.toml $(BUILD)/power_sources.toml || { echo "check-generated: signoff/power_sources.toml is stale"; exit 1; }
+	@cmp signoff/$(DESIGN)_eco_frozen.toml $(ECO_DIR)/frozen.toml || { echo "check-generated: signoff/$(DESIGN)_eco_frozen.toml is stale, run make eco-frozen"; exit 1; }
+	@echo "check-generated: both generated sign-off inputs are current"
+
+eco-frozen: $(ECO_DIR)/$(DESIGN).odb
+	python3 scripts/eco_frozen.py --report $(ECO_DIR)/patch.txt --start $(BUILD)/final/$(DESIGN).def \
+	  --output signoff/$(DESIGN)_eco_frozen.toml
+
+# Own checks of the fill-threshold revision's netlists
+.PHONY: check-resets-eco four-state-eco
+check-resets-eco: $(ECO_NETLIST)
+	python3 scripts/check_shared_resets.py --liberty $(SLOW_CELL_LIB) --liberty $(SLOW_SRAM_LIB) $(ECO_NETLIST)
+
+four-state-eco: $(ECO_NETLIST)
+	@$(MAKE) --no-print-directory four-state FOUR_STATE_VIEWS="rtl netlist placed" RTL_DIR=$(ECO_SOURCE)/rtl \
+	  SYNTH_DIR=$(ECO_SYNTH_DIR) SCAN_SIM_DIR=$(ECO_DIR)/scan_sim FOUR_STATE_DIR=$(ECO_DIR)/four_state
+
+# Both revisions: layouts, the sign-off command on each configuration, the
+# project's own checks on each netlist, and the hand-off views
 signoff:
-	$(MAKE) -k signoff-run check-floorplan check-layout scan-shift four-state check-resets equiv-final
+	$(MAKE) -k signoff-run check-floorplan check-layout scan-shift four-state four-state-placed check-resets \
+	  equiv-final eco signoff-run-eco eco-bench scan-shift-eco four-state-eco check-resets-eco equiv-eco \
+	  check-generated views check-views
