@@ -340,15 +340,19 @@ reference:
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j 8
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-function-eco ci-early
 ci-function:
 	$(SIGNOFF) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+
+ci-function-eco: $(ECO_SOURCE)/design.json
+	signoff run signoff/$(DESIGN)_eco.toml -j 8 --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_eco
 
 ci-early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
 # Run every CI step, the layout at full size as far as the flow goes
-ci: reference ci-function four-state check-resets place check-floorplan scan-shift four-state-placed ci-early check-layout equiv equiv-final
+ci: reference ci-function four-state check-resets place check-floorplan scan-shift four-state-placed ci-early check-layout equiv equiv-final \
+  eco-bench ci-function-eco eco scan-shift-eco equiv-eco
 	@echo "ci: every step passed"
 
 # Four-state run of the placed netlist that make scan-shift writes
