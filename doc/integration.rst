@@ -196,6 +196,13 @@ at the pitch and positions given under Power, with a via at every crossing.
 The chip's own drop to those feed points must stay within its share of the
 limit given there.
 
-The two revisions differ in the fill-threshold field SECTOR_CONTROL[10:8],
-which only the ECO revision has, and how that shows in its views is given
-here once the ECO revision is built.
+The two revisions differ only inside the block. The fill-threshold revision
+adds the field SECTOR_CONTROL[10:8] and its rule, as the Fill-threshold
+revision document describes, and with the field at its reset value of 0 it
+behaves as the base revision. Its layout is the base's routed layout with the
+change applied, so the outline, the pins, the supply straps and the clock
+tree are the same. Its abstract differs from the base's only in the antenna
+diffusion area given for one pin (``scan_in[5]``), and its timing models,
+parasitics, netlist and GDS are its own. The chip needs no new connection
+for it. Software that must tell the revisions apart writes a nonzero value
+into the field and reads it back, because the base revision returns 0 there.
