@@ -187,6 +187,13 @@ $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/gds.sha256
 	@$(GDS_MERGE) -rd def_file=$(ECO_DIR)/$(DESIGN).def -rd gds_file=$@ > $(ECO_DIR)/gds.log 2>&1; \
 	 status=$$?; tail -3 $(ECO_DIR)/gds.log; test $$status -eq 0 && test -s $@
 
+# Draw the fill-threshold revision's routed layout
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/$(DESIGN).def flow/picture.tcl flow/settings.tcl
+	@rm -f $(ECO_DIR)/$(DESIGN).png
+	PICTURE_STAGE=eco $(PICTURE) flow/picture.tcl 2>&1 | tee $(ECO_DIR)/picture.log
+	@test -s $(ECO_DIR)/$(DESIGN).png
+
 # Checks of the patched copy and its layout
 .PHONY: equiv-eco scan-shift-eco four-state-eco
 equiv-eco: $(ECO_DIR)/$(DESIGN).odb

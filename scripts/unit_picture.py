@@ -15,6 +15,7 @@ UNITS = [
     ("scheduler, registers", r"u_(scheduler|registers|axi)", (0, 114, 178)),
 ]
 OTHER = (150, 150, 150)
+MARK = (0, 0, 0)
 MACRO = (60, 60, 60)
 BACKGROUND = (255, 255, 255)
 TILE = 4
@@ -46,9 +47,12 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: unit_picture.py LAYOUT.def PICTURE.png WIDTH")
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: unit_picture.py LAYOUT.def PICTURE.png WIDTH [START.def]")
     layout, picture, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+    start = set()
+    if len(sys.argv) == 5:
+        start = {name for name, master, x, y in read_def(sys.argv[4])[2]}
     units, die, components = read_def(layout)
     print(f"unit_picture: {len(components)} components in {layout}")
 
@@ -110,6 +114,22 @@ def main():
         for row in range(max(0, y0), min(height, y1 + 1)):
             for column in range(max(0, x0), min(width, x1 + 1)):
                 pixels[(row * width + column) * 3:(row * width + column) * 3 + 3] = bytes(MACRO)
+
+    # Mark the cells that are not in the start layout
+    marked = 0
+    if start:
+        for name, master, x, y in components:
+            if name in start or master.startswith(("sg13g2_fill", "sg13g2_decap")):
+                continue
+            column = min(width - 1, int((x - die[0]) * scale))
+            row = min(height - 1, height - 1 - int((y - die[1]) * scale))
+            for dy in (-1, 0, 1):
+                for dx in (-1, 0, 1):
+                    r, c = row + dy, column + dx
+                    if 0 <= r < height and 0 <= c < width:
+                        pixels[(r * width + c) * 3:(r * width + c) * 3 + 3] = bytes(MARK)
+            marked += 1
+        print(f"unit_picture: {marked} cells not in {sys.argv[4]} marked black")
 
     write_png(picture, width, height, pixels)
     legend = ", ".join(f"{label} rgb{colour}" for label, _, colour in UNITS)
