@@ -375,11 +375,13 @@ check-resets: $(SYNTH_NETLIST)
 # Whole sign-off: the routed block, the sign-off command and the project's
 # own checks, each run even when one before it fails
 .PHONY: signoff signoff-run
+# SIGNOFF_FLAGS passes more options to both whole runs (--record, --release)
+SIGNOFF_FLAGS ?=
 signoff-run: $(BUILD)/final/$(DESIGN).gds
-	$(SIGNOFF) --out $(BUILD)/signoff/$(DESIGN)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 
 signoff-run-eco: $(ECO_DIR)/$(DESIGN).gds
-	signoff run signoff/$(DESIGN)_eco.toml -j 8 --out $(BUILD)/signoff/$(DESIGN)_eco
+	signoff run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco
 
 # Check that the generated sign-off inputs match the layouts they come from
 .PHONY: check-generated eco-frozen

@@ -29,9 +29,17 @@ foreach inst [$block getInsts] {
 }
 
 
+# Names with brackets are kept escaped, as the base's are
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc find_net {name} {
   global block
-  set net [$block findNet $name]
+  set net [$block findNet [escaped $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
   if {$net eq "NULL"} {
     error "eco: no net $name"
   }
@@ -60,7 +68,7 @@ proc connect {inst pin net} {
 
 # Create the new nets
 foreach name $eco_nets {
-  odb::dbNet_create $block $name
+  odb::dbNet_create $block [escaped $name]
 }
 
 # Create the new cells at their hints
@@ -72,7 +80,7 @@ foreach cell $eco_cells {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [escaped $name]]
   foreach {pin net_name} $connections {
     connect $inst $pin [find_net $net_name]
   }
@@ -174,7 +182,7 @@ close $chain_file
 # so the tree gets no new level.
 set fanout_limit $CTS_CLUSTER_SIZE
 foreach register $new_registers {
-  set clock [dict get $eco_clocks [$register getName]]
+  set clock [dict get $eco_clocks [plain_name $register]]
   set best NULL
   set best_distance Inf
   set best_chain {}
@@ -203,6 +211,9 @@ foreach register $new_registers {
   if {$best eq "NULL"} {
     error "eco: no $clock leaf with room for [$register getName]"
   }
+  # Put the register beside the leaf's flop, so that its clock wire stays
+  # as short as the leaf's others
+  $register setLocation {*}[$best getLocation]
   connect $register CLK [[$best findITerm CLK] getNet]
   connect $register SCE [[$best findITerm SCE] getNet]
 

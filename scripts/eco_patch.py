@@ -22,9 +22,9 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 4096
+WIDTH = 8192
 STRUCTURED = WIDTH // 4
-TRUSTED = 64
+TRUSTED = 128
 RANDOM = WIDTH - STRUCTURED
 MASK = (1 << WIDTH) - 1
 
@@ -250,6 +250,10 @@ def _generator(*parts):
     return random.Random(int.from_bytes(hashlib.sha256(text.encode()).digest()[:8], "little"))
 
 
+# Byte values at the ends of runs of ones and zeros
+CORNERS = sorted({(1 << bits) - 1 for bits in range(9)} | {0xFF ^ ((1 << bits) - 1) for bits in range(9)}
+                 | {1 << bits for bits in range(8)})
+
 _shared_bases = {}
 _group_values = {}
 
@@ -258,9 +262,10 @@ def _structured_bits(key, salt):
     """Bits of the last quarter of the patterns, drawn byte by byte.
 
     Every bus is cut into bytes, and in each pattern every byte takes a value
-    near one base value that all buses share, or a random one. Compares and
-    sums of two buses (a count against its limit, a count plus one) then meet
-    their edge cases often, which independent random bits almost never do.
+    near one base value that all buses share, a value next to a run of ones
+    or zeros, or a random one. Compares and sums of two buses (a count
+    against its limit, a count plus one) then meet their edge cases and long
+    carries often, which independent random bits almost never do.
     """
     name = key.split(":", 1)[1].rsplit("/", 1)[0]
     match = re.match(r"(.*)\[(\d+)\]$", name)
@@ -274,8 +279,11 @@ def _structured_bits(key, salt):
         generator = _generator("group", salt, stem, str(index // 8))
         values = []
         for base in bases:
-            if generator.random() < 0.25:
+            draw = generator.random()
+            if draw < 0.2:
                 values.append(generator.getrandbits(8))
+            elif draw < 0.5:
+                values.append((generator.choice(CORNERS) + generator.randint(-1, 1)) & 0xFF)
             else:
                 values.append((base + generator.randint(-2, 2)) & 0xFF)
         _group_values[group] = values
@@ -678,10 +686,23 @@ def build_patch(arguments, library, routed, patched, old, new, locations, forced
     copied = {}
     resolved = {}
 
-    def resolve(net, copy=False):
-        if net in resolved:
+    def resolve(net, copy=False, strict=False):
+        # A strict walk copies every gate behind the new registers, so that the
+        # cone of a pin that failed a check matches routed nets only outside
+        # the change
+        strict_copy = strict and net in tainted and net in new.driver \
+            and not new.is_sequential(new.driver[net][0])
+        if net in resolved and not (strict_copy and resolved[net][0] != "new"):
+            if strict and resolved[net][0] == "new" and net in new.driver:
+                driver_name = new.driver[net][0]
+                if not new.is_sequential(driver_name) and driver_name not in strict_done:
+                    strict_done.add(driver_name)
+                    cell, pins = patched.instances[driver_name]
+                    for pin, input_net in pins.items():
+                        if is_input(library[cell], pin):
+                            resolve(input_net, strict=True)
             return resolved[net]
-        value = None if copy else new.value[net]
+        value = None if copy or strict_copy else new.value[net]
         if net in new.driver:
             driver_name = new.driver[net][0]
             if new.is_sequential(driver_name) and driver_name in new_registers:
@@ -702,18 +723,22 @@ def build_patch(arguments, library, routed, patched, old, new, locations, forced
         if new.is_sequential(driver_name):
             raise SystemExit("eco_patch: register output %s has no match in the routed netlist" % net)
         resolved[net] = ("new", net)
-        if driver_name not in copied:
+        if driver_name not in copied or (strict and driver_name not in strict_done):
             copied[driver_name] = True
+            if strict:
+                strict_done.add(driver_name)
             cell, pins = patched.instances[driver_name]
             for pin, input_net in pins.items():
                 if is_input(library[cell], pin):
-                    resolve(input_net)
+                    resolve(input_net, strict=strict)
         return resolved[net]
+
+    strict_done = set()
 
     for _, _, net, _ in substitutions:
         resolve(net, copy=True)
     for key in changed + added_sinks:
-        resolve(new_sinks[key][0])
+        resolve(new_sinks[key][0], strict=key in forced)
     for name in new_registers:
         cell, pins = patched.instances[name]
         for pin, net in pins.items():
@@ -721,12 +746,14 @@ def build_patch(arguments, library, routed, patched, old, new, locations, forced
                 resolve(net)
 
     # Nets to create: outputs of copied gates and new registers
+    # New registers' outputs keep the patched netlist's names, which are the
+    # registers' own, so that equivalence and sign-off pair them by name
     new_nets = {}
     for name in list(copied) + new_registers:
         cell, pins = patched.instances[name]
         for pin, net in pins.items():
             if is_output(library[cell], pin):
-                new_nets[net] = arguments.prefix + "n%d" % len(new_nets)
+                new_nets[net] = net if name in new_registers else arguments.prefix + "n%d" % len(new_nets)
 
     # Place hints: each new cell near the routed pins that it feeds
     hint = {}
