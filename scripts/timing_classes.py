@@ -67,6 +67,8 @@ def classify(start, end, clocks):
         return "link inputs"
     if start.startswith("axi_"):
         return "AXI inputs"
+    if start.startswith("g_link[") and end.startswith("g_link["):
+        return "link lookup"
     if "/" not in end:
         return "output ports"
     if ".u_macro/" in end:
@@ -80,7 +82,7 @@ def classify(start, end, clocks):
     return "other"
 
 
-CLASSES = ["link inputs", "AXI inputs", "group switch to merge transport", "merge arbitration and bank write",
+CLASSES = ["link inputs", "AXI inputs", "link lookup", "group switch to merge transport", "merge arbitration and bank write",
            "into the SRAMs", "out of the SRAMs", "output ports", "cfg_clk to core_clk",
            "core_clk to cfg_clk", "other"]
 
