@@ -102,8 +102,8 @@ files = ["build/eco/source/model/stub_router_model.sv", "build/eco/source/tb/stu
 timescale = "1ns/1ps"
 plusargs = ["+test=overlap", "+test=single_group", "+test=core_reset", "+test=cfg_reset", "+test=random +seed=1", "+test=random +seed=2"]
 
-# The change may add, remove, resize or move at most 1% of the 129,566 cells
-# placed in the routed base (every instance but the filler cells)
+# The change may add, remove, resize or move at most 1% of the 129,550 cells
+# placed in the routed base (sign-off's placed_cells of run r006, fill not counted)
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
