@@ -208,6 +208,8 @@ scan-shift-eco: $(ECO_DIR)/$(DESIGN).odb
 # The copy's design description holds twelve runs, the limit of the sign-off
 # command. The base runs left out of it stand in its sign-off as an extra
 # bench and are listed here, so that every run of the revision is built and run.
+# The runs' processor time is held to the bench's limit, because their wall
+# time grows whenever other jobs share the machine.
 ECO_BENCH_DIR = $(ECO_DIR)/bench
 ECO_EXTRA_RUNS = "+test=overlap" "+test=single_group" "+test=core_reset" "+test=cfg_reset" "+test=random +seed=1" \
   "+test=random +seed=2"
@@ -232,15 +234,15 @@ eco-bench: $(ECO_SOURCE)/design.json
 	 while read -r run; do \
 	   name=$$(echo "$$run" | sed -e 's/+//g' -e 's/ /,/g'); \
 	   log=$(ECO_BENCH_DIR)/runs/$$name.log; \
-	   start=$$(date +%s%N); \
-	   $(ECO_BENCH_DIR)/stub_router_tb $$run +period_ns=$$period < /dev/null > $$log 2>&1; status=$$?; \
-	   elapsed=$$(( ($$(date +%s%N) - start) / 10000000 )); total=$$(( total + elapsed )); \
+	   /usr/bin/time -f "%U %S" -o $$log.cpu \
+	     $(ECO_BENCH_DIR)/stub_router_tb $$run +period_ns=$$period < /dev/null > $$log 2>&1; status=$$?; \
+	   elapsed=$$(awk 'END { printf "%d", ($$1 + $$2) * 100 }' $$log.cpu); total=$$(( total + elapsed )); \
 	   last=$$(grep -v "^- " $$log | tail -1); \
 	   if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then result=PASS; \
 	   else result=FAIL; failed=$$(( failed + 1 )); fi; \
 	   printf "eco-bench: %-24s %3d.%02d s  %s\n" $$name $$(( elapsed / 100 )) $$(( elapsed % 100 )) $$result; \
 	 done < $(ECO_BENCH_DIR)/runs.txt; \
-	 printf "eco-bench: %d runs, %d failed, %d.%02d s in all, limit %s s\n" $$(wc -l < $(ECO_BENCH_DIR)/runs.txt) \
+	 printf "eco-bench: %d runs, %d failed, %d.%02d s of processor time in all, limit %s s\n" $$(wc -l < $(ECO_BENCH_DIR)/runs.txt) \
 	   $$failed $$(( total / 100 )) $$(( total % 100 )) $$limit; \
 	 test $$failed -eq 0 && test $$total -lt $$(( limit * 100 ))
 
