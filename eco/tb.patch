@@ -747,8 +747,8 @@
 +Build and run every run of the revision with ``make eco-bench``. It patches
 +the copy, builds it with Verilator, runs the twelve runs of the copy's design
 +description and the six base runs that the revision's sign-off lists as an
-+extra bench, prints each run's wall time, and fails when a run does not end
-+with ``BENCH PASS`` or all of them together take longer than the bench's 40 s.
++extra bench, prints each run's processor time, and fails when a run does not
++end with ``BENCH PASS`` or all of them together take more than 40 s of it.
 +
 +======================  ==============================================  ==================================================
 +Run                     Stimulus                                        Checks of its own
