@@ -65,12 +65,30 @@ The whole sign-off run ended:
    SIGNOFF PASS stub_router: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The lock check was not applicable in this run, because the clone stood
-where the locked limits could not be found beside it. The release runs on
-the same build judged it (see below). The project's own checks all passed
+where the locked limits could not be found beside it. The release run on
+the same build judged it. The project's own checks all passed
 in the same command: floorplan check, routed-layout check, scan shift
 through all 32 chains, the four-state runs of the RTL, the synthesized and
 the placed netlist, the shared-register reset check and the proof of the
 routed netlist against the RTL (EQUIVALENT).
+
+Release run
+-----------
+
+``signoff run signoff/stub_router.toml -j 8 --release`` on the same build,
+with its own output folder, took 40 minutes and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2397 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+        note: density was not checked
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS stub_router: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It opened no item, so ``signoff/`` has no pending list. The deck's extra
+rules and its density rules were not run, as the two notes say.
 
 Wall time
 ---------

@@ -104,6 +104,12 @@ testbench of the revision (``make eco-bench``, 18 runs) prints 1,920 stubs
 per frame with the field at 0 and 1,890 with a threshold of 7 under the full
 workload, where 52% of the kept stubs are of the inner layers.
 
+The release run, ``signoff run signoff/stub_router_eco.toml -j 8 --release``
+on the same build with its own output folder, took 32 minutes and ended
+``SIGNOFF PASS stub_router_eco: 31 passed; not applicable: rebuilt, levels,
+faults``, with the lock and the record judged and the same notes on the
+deck's extra and density rules as the base revision's release run.
+
 Paths near the change
 ---------------------
 

@@ -5,75 +5,103 @@ concentrator. It takes stub words from sixteen input links, sorts them by
 detector sector, stores one 256-cycle frame per sector in SRAM and sends each
 sector's frame as a header word followed by its stubs. It is one flat block,
 `stub_router`, in IHP SG13G2 at 155 MHz, with about 100,000 cells and
-sixteen single-port 256 x 32 SRAMs.
+sixteen single-port 256 x 32 SRAMs. It ships in two revisions: the base
+revision, and the fill-threshold revision, which reserves the last slots of
+each bank for stubs of the two innermost layers once a programmable fill
+level is reached.
 
-![Routed block by unit: link inputs (orange, west), group switches (light blue), transport (green), sector merges (red-orange), SRAMs (dark grey, east) with their bank and formatter channels (pink)](runs/final_r005.png)
+![Routed fill-threshold revision by unit: link inputs (orange, west), group switches (light blue), transport (green), sector merges (red-orange), SRAMs (dark grey, east) with their bank and formatter channels (pink); the cells that the revision added are black](runs/eco_r007.png)
 
-The picture is the routed block of run r005, each tile coloured by the unit
-whose registers it holds most.
+The picture is the routed fill-threshold revision of run r007, each tile
+coloured by the unit whose registers it holds most, with the cells that the
+change added to the base layout of run r006 in black.
 
 ## Status
 
-The sign-off command passes: `signoff run signoff/stub_router.toml` gave
-SIGNOFF PASS (30 checks passed, 4 not applicable) on the routed block of run
-r005, with timing at every corner and mode, DRC without the deck's extra
-rules, LVS, routing, antennas, drop, gate-level simulation, equivalence,
-coverage, mutants, goals and the record of figures. The project's own checks
-pass, with one listed miss in `signoff/pending`: the four-state run of the
-placed netlist sees the scan outputs unknown in one cycle while the resets
-are asserted. The RTL is frozen. The hand-off views (LEF, Liberty, SPEF) are
-not built yet, and `make signoff` has not yet been run as one command from a
-clean checkout: the flow was rebuilt from a clean checkout by CI, and the
-sign-off command ran on the working build.
+Both revisions are signed off. One `make signoff SIGNOFF_FLAGS=--record` on
+a fresh clone of commit 8f5133d with an empty `build/` built both, and the
+sign-off command gave SIGNOFF PASS for each configuration
+(`signoff/stub_router.toml`, run r006, and `signoff/stub_router_eco.toml`,
+run r007). Every own check passed in the same command, on both revisions'
+netlists. The release runs (`signoff run ... --release`) on that build gave
+SIGNOFF PASS for the base revision (30 passed) and for the fill-threshold
+revision (31 passed). No item is open: `signoff/` has no pending list.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base revision (r006) | Fill-threshold revision (r007) |
 |---|---|---|---|
-| core_clk, slow corner | 6.45 ns, 200 ps setup uncertainty, 5% OCV | +0.499 ns setup slack, routed and extracted | r005 |
-| cfg_clk | 12.9 ns, synchronous to core_clk | included in the r005 slack | r005 |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.240 ns slow, +0.054 ns fast | r005 |
-| Scan shift | 25 MHz (40 ns) | +26.7 ns setup, +0.054 ns hold; all 32 chains shift | r005, `make scan-shift` |
-| Port budgets | 2.6, 3.2, 2.9 and 6.5 ns | met (sign-off `sdc` and `slack`) | r005 |
-| Throughput under full load | 1,920 stubs per frame | 1,920 (`FIGURE stubs_per_frame`) | testbench, workload run |
-| Header latency | 13 cycles at most | 13 in every run (`FIGURE header_latency_cycles`) | testbench, all runs |
-| Size | about 105,000 cells | 104,499 synthesized cells at `BUFFER_DEPTH` 4 | r005 |
-| Utilization at the outline | 58% | outline fixed at 58% of the free area at RTL freeze | r005 |
-| Global-route overflow | 0 | 0 | r005 |
-| Pin-access DRC at macro pins | 0 | 0 router markers at SRAM pins, 0 in all | r005 |
-| DRC and LVS | no marker, no waiver | pass (DRC without the deck's extra rules) | r005 |
-| Static IR drop | 3% per rail (2% the block's share) | 0.14% (1.7 mV) | r005 |
+| core_clk, slow corner | 6.45 ns, 200 ps setup uncertainty, 5% OCV | +0.334 ns setup slack | +0.052 ns setup slack |
+| cfg_clk | 12.9 ns, synchronous to core_clk | included in the slack above | included in the slack above |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.169 ns slow, +0.035 ns fast | +0.171 ns slow, +0.036 ns fast |
+| Scan shift | 25 MHz (40 ns), every chain | +26.91 ns setup, +0.035 ns hold; 32 chains shift | +26.82 ns setup, +0.036 ns hold; 32 chains shift |
+| Port budgets | 2.6, 3.2, 2.9 and 6.5 ns | met (sign-off `sdc` and `slack`) | met |
+| Throughput under full load | 1,920 stubs per frame | 1,920 | 1,920 with the field at 0; 1,890 with threshold 7 (`threshold_workload`) |
+| Header latency | 13 cycles at most | 13 in every run | 13 in every run |
+| Size | about 105,000 cells | 104,499 synthesized cells | 104,887 synthesized cells |
+| Outline | die 2,903.52 x 1,833.30 um | frozen at RTL freeze | same outline, pins and clock tree (sign-off `frozen`) |
+| Change after freeze | at most 1% of the 129,550 placed cells | not applicable | 1,247 cells changed: 959 added, 288 removed, none resized or moved |
+| Global-route overflow | 0 | 0 | 0 |
+| Pin-access DRC at macro pins | 0 | 0 router markers at SRAM pins | 0 router markers |
+| DRC and LVS | no marker, no waiver | pass | pass |
+| Static IR drop | 3% (2% the block's share) | 0.11% (1.32 mV) | 0.11% (1.33 mV) |
+| Equivalence | netlist equal to the RTL | proved | proved against the patched RTL |
 
-The figures come from the sign-off run on commit fdfd219 (layout of
-commit 454b1aa, outline pinned in bc4e9bd); `runs/` has the table of runs
-and a record of each.
+The figures come from the sign-off runs on commit 8f5133d; `runs/` has the
+table of runs and a record of each, with the worst paths by class.
 
-## RTL freeze
+## Closed and open
+
+Closed: the outline is a locked goal; the placed netlist's four-state run
+passes because every scan chain ends on a flop with a reset; the one
+surviving mutant is argued equivalent in the testbench's notes; the route closes
+with no overflow after the scan change; the fill-threshold revision, its
+hand-off views and both revisions' sign-off.
+
+Open, and listed here because no check fails on them:
+
+- DRC runs without the deck's extra rules, as the sign-off command does at a
+  release of over 10,000 cells, and without its density rules; the stricter
+  antenna deck was not run.
+- The reference model applies a configuration write one cycle after the AXI
+  write completes, while the design takes up to four, so the testbench keeps
+  traffic that depends on a write out of those cycles.
+- In the fill-threshold revision a removal takes its cycle's grant, so when
+  outer-layer stubs crowd the grant the reserved slots fill slowly (see
+  section Throughput of the Fill-threshold revision document).
+
+## RTL freeze and the fill-threshold revision
 
 The RTL is frozen at commit bc4e9bd. Its netlist has 2,507,987 um2 of
 scan-inserted cells, which at 58% of the area that the SRAMs and their halos
 leave free gives a core of 2,893.92 x 1,825.74 um and a die of
-2,903.52 x 1,833.30 um (run r005; the derivation is in `doc/plan.rst`,
-section Outline at RTL freeze). The flow holds that core from now on. An RTL
-change after freeze names its reason: a report, a review finding or a
-failing test.
+2,903.52 x 1,833.30 um (the derivation is in the Stub router plan, section Outline at RTL freeze).
+
+The fill-threshold revision is a change on that frozen design. Its RTL,
+model and testbench changes are patches in `eco/` that `make` applies to a
+copy, so `rtl/`, `model/` and `tb/` stay as the base revision needs them.
+`make eco` synthesizes the patched copy, works out the netlist patch
+(`scripts/eco_patch.py`) and applies it to the routed base database
+(`flow/eco.tcl`) with the clock tree, macros, pins and outline untouched.
 
 ## Documents
 
 - `doc/specification.rst`: behaviour, pipeline, frames, resets and clocks.
 - `doc/interface.rst`: ports, AXI4-Lite and the register map.
+- `doc/eco.rst`: the fill-threshold revision.
 - `doc/plan.rst`: units, floorplan, clocking, and the derivation of the main
   sizes and margins.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
-- `doc/integration.rst`: what the chip must provide.
-- `model/README.rst`: the reference model and its runs.
+- `doc/integration.rst`: what the chip must provide, and the hand-off views.
+- `model/README.rst`, `tb/README.rst`, `tests/README.rst`: the reference
+  model, the testbench and the scan and reset simulations.
 
 ## Building
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow
-scripts' IHP platform in `$FLOW_HOME`, Verilator, OpenROAD, and the
-machine's `signoff` command, which is the project's sign-off. The synthesis,
-layout, simulation and equivalence tools, their versions and the steps that
-each runs are listed in `tools/README.rst`; their command lines are kept in
-`tools/tools.mk`.
+scripts' IHP platform in `$FLOW_HOME`, Verilator, OpenROAD, KLayout,
+Python 3, and the machine's `signoff` command, which is the project's
+sign-off. The synthesis, layout, simulation and equivalence tools, their
+versions and the steps that each runs are listed in `tools/README.rst`;
+their command lines are kept in `tools/tools.mk`.
 
 | Command | What it does |
 |---|---|
@@ -82,20 +110,37 @@ each runs are listed in `tools/README.rst`; their command lines are kept in
 | `make route` | clock trees, timing and hold repair, global and detailed routing, antenna repair |
 | `make final` | fill, final netlist, constraints and parasitics at both corners |
 | `make gds` | the routed block merged with the cells' and SRAMs' layouts |
-| `make picture` | picture of the placed layout |
+| `make eco` | the fill-threshold revision on the routed base, to its GDS |
+| `make views` | hand-off views of both revisions: GDS, netlist, LEF, Liberty, SPEF, SDC |
+| `make check-views` | reads every view back |
+| `make picture`, `make final-picture`, `make eco-picture` | pictures of the layouts |
 | `make check-floorplan` | holds the placed layout to the floorplan and scan plan |
-| `make check-layout` | holds the routed block to the flow's own checks: constraints, macros, supplies, routing, router markers and slack |
-| `make equiv` | proves the synthesized netlist equal to the RTL |
-| `make equiv-final` | proves the routed netlist equal to the RTL |
-| `make check-resets` | fails when a register read by the other clock domain has an asynchronous reset |
+| `make check-layout` | holds the routed block to the flow's own checks |
+| `make equiv`, `make equiv-final`, `make equiv-eco` | proves the synthesized, the routed and the revision's routed netlist equal to their RTL |
+| `make check-resets`, `make check-resets-eco` | fails when a register read by the other clock domain has an asynchronous reset |
 | `make reference` | reference model runs at `BUFFER_DEPTH` 2, 8 and 12 |
-| `make scan-shift` | shifts a pattern through all 32 chains of the placed netlist |
-| `make four-state` | four-state reset run of the RTL and the synthesized netlist |
-| `make signoff` | the routed block, a whole sign-off run and the project's own checks |
-| `make -k ci` | every CI step: model runs, sign-off checks of the RTL and testbench with coverage and mutants, four-state run, reset check, the flow through routing, floorplan check, scan shift, early sign-off of the placed layout, the routed layout's checks, and both equivalence proofs |
+| `make scan-shift`, `make scan-shift-eco` | shifts a pattern through all 32 chains |
+| `make four-state`, `make four-state-placed`, `make four-state-eco` | four-state reset runs |
+| `make eco-bench` | every run of the fill-threshold revision's testbench |
+| `make check-generated` | fails when a generated sign-off input is stale |
+| `make signoff` | both revisions, both whole sign-off runs, every own check and the views |
+| `make -k ci` | every CI step |
 
-The test command is `make -k ci`. `make signoff` builds the routed block
-and its GDS, runs the whole sign-off (about 40 minutes) and then the
-project's own checks. Every stage reruns only when the content
-of its inputs changes. Make `build/` a link to a folder on a large disk
-before the first run.
+The test command is `make -k ci`. It runs the model, the sign-off checks of
+both revisions' RTL and testbenches with coverage and mutants, the four-state
+and reset checks, the base flow through routing with its floorplan, scan and
+layout checks and an early sign-off of the placed layout, the fill-threshold
+revision's layout stage and scan shift, and all equivalence proofs. The whole
+sign-off runs, the views and the revision's four-state runs are left to
+`make signoff`, which takes about 90 minutes. Every stage reruns only when
+the content of its inputs changes. Make `build/` a link to a folder on a
+large disk before the first run.
+
+## Release 1.0
+
+Release 1.0 is the design at commit 8f5133d: the RTL, the fill-threshold
+patches, the flow, the constraints and the sign-off configurations from
+which runs r006 and r007 built and signed off both revisions, and from which
+`make views` builds their hand-off views. The commits after it add the run
+records and documents, and time the revision's bench in processor time;
+none of them changes either revision's design or layout.
