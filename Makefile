@@ -14,7 +14,6 @@ DESIGN = stub_router
 SDC = constraints/stub_router.sdc
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
-CHECK = openroad -exit
 GDS_MERGE = klayout -zz -r flow/gds.py
 
 export PNR_THREADS SYNTH_NETLIST
@@ -100,7 +99,7 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl flow
 
 # Check the placed layout against the floorplan and scan plan
 check-floorplan: $(BUILD)/place/$(DESIGN).def
-	$(CHECK) scripts/check_floorplan.tcl
+	$(PNR) scripts/check_floorplan.tcl
 
 # Check the routed layout's structure and timing
 check-layout: $(BUILD)/final/$(DESIGN).odb
@@ -261,6 +260,11 @@ view_files = $(view_copies) $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DES
 
 .PHONY: views check-views views-hash $(foreach revision,$(VIEW_REVISIONS),views-$(revision) check-views-$(revision))
 
+# GDS read-back against the abstract, with the label layers from the kit's
+# stream layer map
+KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+GDS_VIEW_CHECK = python3 scripts/check_gds_view.py --layer-map $(KIT_LAYER_MAP) --macro $(DESIGN)
+
 views: $(addprefix views-,$(VIEW_REVISIONS))
 
 check-views: $(addprefix check-views-,$(VIEW_REVISIONS))
@@ -307,7 +311,8 @@ endef
 
 # Build and check one revision's views
 # The check reads the abstract and models in one session and the netlist,
-# parasitics and constraints in another.
+# parasitics and constraints in another, and then holds the GDS to the
+# abstract in KLayout.
 define view_revision_rule
 views-$(1): $(addprefix $(BUILD)/views/$(1)/,$(view_files))
 	@echo "views: $(1) revision in $(BUILD)/views/$(1)"
@@ -321,6 +326,13 @@ check-views-$(1):
 	   grep "^check_views:" $(BUILD)/views/$(1)/check_$$$$part.log; \
 	   test $$$$status -eq 0 || exit 1; \
 	 done
+	@echo "check-views: $(1) GDS against the abstract"
+	@start=$$$$(date +%s); \
+	 $(GDS_VIEW_CHECK) --gds $(BUILD)/views/$(1)/$(DESIGN).gds --lef $(BUILD)/views/$(1)/$(DESIGN).lef \
+	   > $(BUILD)/views/$(1)/check_gds.log 2>&1; status=$$$$?; \
+	 grep "^check_gds_view:" $(BUILD)/views/$(1)/check_gds.log; \
+	 echo "check-views: $(1) GDS, exit $$$$status after $$$$(( $$$$(date +%s) - start )) s"; \
+	 test $$$$status -eq 0
 endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_hash_rule,$(revision))))
@@ -329,6 +341,52 @@ $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_session_rule,$(revision)
 $(foreach revision,$(VIEW_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_session_rule,$(revision),$(DESIGN)_$(corner).lib,VIEWS_STEP=model VIEWS_CORNER=$(corner) SIGNOFF_MODE=func,model_$(corner)))))
 $(foreach revision,$(VIEW_REVISIONS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_session_rule,$(revision),$(DESIGN)_$(mode).sdc,VIEWS_STEP=constraints SIGNOFF_MODE=$(mode),constraints_$(mode)))))
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_revision_rule,$(revision))))
+
+# Show that the GDS read-back fails on broken views
+# Each case breaks a copy of the base revision's abstract, or names a GDS
+# that is not there, and must fail on the item given with it. The target
+# passes only when every case fails so.
+GDS_FAIL_VIEWS = $(BUILD)/views/base
+GDS_FAIL_DIR = $(BUILD)/views/gds_fails
+GDS_FAIL_PIN = frame_sync
+GDS_FAIL_CASES = pin_renamed size_changed pin_moved line_unread gds_missing
+
+.PHONY: check-gds-view-fails
+check-gds-view-fails:
+	@test -s $(GDS_FAIL_VIEWS)/$(DESIGN).gds && test -s $(GDS_FAIL_VIEWS)/$(DESIGN).lef || \
+	 { echo "check-gds-view-fails: no base views in $(GDS_FAIL_VIEWS), run make views-base"; exit 1; }
+	@mkdir -p $(GDS_FAIL_DIR)
+	@rm -f $(GDS_FAIL_DIR)/absent.gds
+	@lef=$(GDS_FAIL_VIEWS)/$(DESIGN).lef; missed=0; \
+	 for case in $(GDS_FAIL_CASES); do \
+	   gds=$(GDS_FAIL_VIEWS)/$(DESIGN).gds; broken=$(GDS_FAIL_DIR)/$$case.lef; \
+	   case $$case in \
+	     pin_renamed) item=labels.names; \
+	       sed -e 's/^  PIN $(GDS_FAIL_PIN)$$/  PIN $(GDS_FAIL_PIN)_in/' \
+	           -e 's/^  END $(GDS_FAIL_PIN)$$/  END $(GDS_FAIL_PIN)_in/' $$lef > $$broken ;; \
+	     size_changed) item=bbox; \
+	       awk 'BEGIN { CONVFMT = OFMT = "%.3f" } $$1 == "SIZE" { $$2 += 0.001 } 1' $$lef > $$broken ;; \
+	     pin_moved) item=labels.names; \
+	       awk 'BEGIN { CONVFMT = OFMT = "%.3f" } $$1 == "PIN" { pin = $$2 } \
+	         pin == "$(GDS_FAIL_PIN)" && $$1 == "RECT" { $$2 += 1; $$4 += 1 } 1' $$lef > $$broken ;; \
+	     line_unread) item=lef; \
+	       awk '1; $$1 == "PIN" { pin = $$2 } \
+	         pin == "$(GDS_FAIL_PIN)" && $$1 == "RECT" { print "        POLYGON 0 0 0 1 1 1 ;"; pin = "" }' $$lef > $$broken ;; \
+	     gds_missing) item=files; gds=$(GDS_FAIL_DIR)/absent.gds; cp $$lef $$broken ;; \
+	   esac; \
+	   diff $$lef $$broken | grep "^[<>]" | head -4 | sed "s/^/check-gds-view-fails: $$case /"; \
+	   start=$$(date +%s); \
+	   $(GDS_VIEW_CHECK) --gds $$gds --lef $$broken > $(GDS_FAIL_DIR)/$$case.log 2>&1; status=$$?; \
+	   grep "^check_gds_view: FAIL" $(GDS_FAIL_DIR)/$$case.log | sed "s/^/check-gds-view-fails: $$case /"; \
+	   if [ $$status -eq 1 ] && grep -q "^check_gds_view: FAIL $$item:" $(GDS_FAIL_DIR)/$$case.log; then \
+	     result="failed on $$item as it must"; \
+	   else \
+	     result="MISSED, exit $$status without a failure of $$item"; missed=$$(( missed + 1 )); \
+	   fi; \
+	   echo "check-gds-view-fails: $$case $$result after $$(( $$(date +%s) - start )) s"; \
+	 done; \
+	 echo "check-gds-view-fails: $$missed of $(words $(GDS_FAIL_CASES)) broken inputs missed"; \
+	 test $$missed -eq 0
 
 # Reference model runs
 MODEL_DIR = $(BUILD)/model
@@ -413,4 +471,4 @@ four-state-eco: $(ECO_NETLIST)
 signoff:
 	$(MAKE) -k signoff-run check-floorplan check-layout scan-shift four-state four-state-placed check-resets \
 	  equiv-final eco signoff-run-eco eco-bench scan-shift-eco four-state-eco check-resets-eco equiv-eco \
-	  check-generated views check-views
+	  check-generated views check-views check-gds-view-fails

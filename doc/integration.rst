@@ -143,12 +143,14 @@ revision), and the layout is never rebuilt from here. A view is written again
 only when the content of the layout or of the view scripts changes, and a
 revision whose layout is missing fails. ``make check-views`` reads every view
 back in fresh router sessions and fails on a view that is missing or can't be
-read.
+read. It then reads the GDS in KLayout and holds it to the abstract of the
+same revision.
 
 ==============================  ==========================================  ==============================================
 File                            Made from                                   Read back
 ==============================  ==========================================  ==============================================
-``stub_router.gds``             The revision's merged GDS, copied           GDSII header record only
+``stub_router.gds``             The revision's merged GDS, copied           GDSII header record, then read in KLayout
+                                                                            and held to the abstract
 ``stub_router.v``               The routed netlist without fill cells,      Linked with the cells' and SRAM's LEF and
                                 copied                                      Liberty
 ``stub_router.lef``             Abstract of the routed database             LEF reader, pins and obstructions counted by
@@ -169,6 +171,47 @@ on each layer from Metal1 to Metal5. ``VDD`` and ``VSS`` are pins made of the
 block's TopMetal1 straps. TopMetal1 carries no obstruction, so that the
 chip's vias can land anywhere on these pins, but it belongs to the block all
 the same, as stated under Power.
+
+The GDS has one top cell, ``stub_router``, with the die's lower left corner
+at the origin. Its extent is the abstract's outline, 2,903.52 um east and
+1,833.30 um north of the origin, because the abstract gives a SIZE and no
+ORIGIN. The extent is set by the
+placement boundary (189/4) and by the signal pins on the edges, and the
+layout carries no metal fill, so no shape lies outside the outline. Every pin
+of the abstract has a text label of its own name in the top cell, on the
+text datatype of the pin's metal and on one of the pin's shapes:
+
+=========  ==========  ======  ================================
+Metal      Pin shapes  Text    Labels
+=========  ==========  ======  ================================
+Metal2     10/2        10/25   177 signal pins
+Metal3     30/2        30/25   800 signal pins
+TopMetal1  126/2       126/25  one each for ``VDD`` and ``VSS``
+=========  ==========  ======  ================================
+
+The read-back (``scripts/check_gds_view.py``) fails unless the GDS has exactly
+one top cell, named as the abstract's macro, and its extent equals the
+outline to the database unit of 1 nm. No tolerance is allowed, because the
+abstract and the GDS are written on the same 1 nm grid from one database. It
+also fails on a pin without a label, on a label that names no pin of the
+abstract or lies off the pin's shapes of its metal, on a top cell without
+labels, and on a line of the abstract that it does not read. The labels
+inside the cells and SRAMs are not read. The text layers are taken from the
+kit's stream layer map.
+
+``make check-gds-view-fails`` shows that the read-back fails on broken
+inputs. It runs it on the base revision's GDS with copies of the abstract in
+``build/views/gds_fails/``, and passes only when each case fails on its item:
+
+==================================================  ================
+Broken input                                        Item that fails
+==================================================  ================
+``frame_sync`` renamed ``frame_sync_in``            ``labels.names``
+Width 1 nm larger in SIZE                           ``bbox``
+Shape of ``frame_sync`` moved 1 um east             ``labels.names``
+``POLYGON`` line in the port of ``frame_sync``      ``lef``
+GDS missing                                         ``files``
+==================================================  ================
 
 Each timing model is written in a session that loads only its own corner,
 because with both corners loaded the fast model takes the slow corner's

@@ -98,10 +98,11 @@ copy, so `rtl/`, `model/` and `tb/` stay as the base revision needs them.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow
 scripts' IHP platform in `$FLOW_HOME`, Verilator, OpenROAD, KLayout,
-Python 3, and the machine's `signoff` command, which is the project's
-sign-off. The synthesis, layout, simulation and equivalence tools, their
-versions and the steps that each runs are listed in `tools/README.rst`;
-their command lines are kept in `tools/tools.mk`.
+Python 3 with KLayout's module (`klayout`), and the machine's `signoff`
+command, which is the project's sign-off. The synthesis, layout,
+simulation and equivalence tools, their versions and the steps that each
+runs are listed in `tools/README.rst`; their command lines are kept in
+`tools/tools.mk`.
 
 | Command | What it does |
 |---|---|
@@ -112,7 +113,8 @@ their command lines are kept in `tools/tools.mk`.
 | `make gds` | the routed block merged with the cells' and SRAMs' layouts |
 | `make eco` | the fill-threshold revision on the routed base, to its GDS |
 | `make views` | hand-off views of both revisions: GDS, netlist, LEF, Liberty, SPEF, SDC |
-| `make check-views` | reads every view back |
+| `make check-views` | reads every view back and holds each GDS to its abstract |
+| `make check-gds-view-fails` | shows that the GDS read-back fails on broken inputs |
 | `make picture`, `make final-picture`, `make eco-picture` | pictures of the layouts |
 | `make check-floorplan` | holds the placed layout to the floorplan and scan plan |
 | `make check-layout` | holds the routed block to the flow's own checks |
