@@ -36,7 +36,11 @@ set_keep_registers
 set_reset_inputs {core_rst_n cfg_rst_n}
 
 # Read the RTL, package first
-set buffer_depth [expr {[info exists ::env(BUFFER_DEPTH)] ? $::env(BUFFER_DEPTH) : 8}]
+# The depth comes from the make include, which reads the RTL's default
+if {![info exists ::env(BUFFER_DEPTH)]} {
+  error "synth: BUFFER_DEPTH is not set"
+}
+set buffer_depth $::env(BUFFER_DEPTH)
 set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
 set package $rtl_dir/stub_router_pkg.sv
 set sources [list $package]
