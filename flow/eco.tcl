@@ -241,6 +241,55 @@ dict for {chain members} $chains {
 }
 close $chain_file
 
+# Move each new gate to the middle of the cells that it connects to
+# The patch's hints put a gate beside one of its neighbours, which can leave
+# a base net with a new load far away. Nets of many pins are left out, as
+# they would pull every gate to the middle of the die. Each round uses the
+# places of the last, so chains of new gates settle between their ends.
+set eco_wide_net 16
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+set new_gates [lmap inst $new_insts {expr {$inst in $new_registers ? [continue] : $inst}}]
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst $new_gates {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set others [lmap other [$net getITerms] {expr {[$other getInst] eq $inst ? [continue] : [$other getInst]}}]
+      if {[llength $others] == 0 || [llength $others] > $eco_wide_net} {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach other $others {
+        lassign [centre_of $other] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lappend points [expr {$sum_x / [llength $others]}] [expr {$sum_y / [llength $others]}]
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {x y} $points {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [expr {[llength $points] / 2}]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($sum_x / $count - [$master getWidth] / 2.0)}] \
+      [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+  }
+}
+puts "eco: placed [llength $new_gates] new gates between their neighbours"
+
 # Place and legalize the new cells with every start cell locked
 proc legalize_new {} {
   global block start_insts DETAIL_PLACE_MAX_DISPLACEMENT
@@ -259,14 +308,12 @@ proc legalize_new {} {
 legalize_new
 
 # Repair the new logic only
-# The flags that the rule reads sit in queue-entry flops that nothing read
-# before, so the placer put them anywhere in their queue. Their new wires
-# are repaired to the kit's slew limit alone, not to the base's margin,
-# which would put a buffer on nearly every one.
-set eco_slew_margin 0
-# Start cells and the nets that the change leaves alone stay as they are, so
-# repairs buffer the reconnected nets and size the new cells alone. The
-# threshold register drives every sector's compare across the die.
+# Start cells and the nets that the change leaves alone stay as they are,
+# so repairs buffer the reconnected nets and size the new cells alone. The
+# new wires get the base's slew margin. Setup repair may only size and
+# buffer, because copied gates and rebuilt logic would spend the change
+# budget, and its last steps would touch the clock tree. The threshold
+# register drives every sector's compare across the die.
 foreach inst [$block getInsts] {
   if {[dict exists $start_insts [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -279,8 +326,8 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
-repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
+repair_design -slew_margin $SLEW_MARGIN
+repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -sequence {size buffer} -skip_last_gasp
 legalize_new
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -354,3 +401,42 @@ foreach {corner scale} $RC_SPREAD {
 }
 unset text
 report_corner_slacks eco {slow fast}
+
+# Compare the transitions of the new and reconnected nets with the base's
+# Clock nets are left out. The worst new transition should stay within the
+# spread of the base's data nets.
+proc driver_slew {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} {
+        return [get_property $pin slew_max]
+      }
+    }
+  }
+  return {}
+}
+set changed_slews {}
+set base_slews {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set slew [driver_slew $net]
+  if {$slew eq ""} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+    lappend base_slews $slew
+  } else {
+    lappend changed_slews [list $slew $name]
+  }
+}
+set base_slews [lsort -real $base_slews]
+set count [llength $base_slews]
+set changed_slews [lsort -real -index 0 -decreasing $changed_slews]
+puts [format "eco: base data nets, %d: transition 99th percentile %.3f ns, 99.9th %.3f ns, worst %.3f ns" $count \
+  [lindex $base_slews [expr {int($count * 0.99)}]] [lindex $base_slews [expr {int($count * 0.999)}]] [lindex $base_slews end]]
+puts [format "eco: changed nets, %d: worst transitions %s" [llength $changed_slews] \
+  [join [lmap entry [lrange $changed_slews 0 4] {format "%.3f ns (%s)" {*}$entry}] ", "]]
