@@ -129,7 +129,8 @@ a goal of its sign-off configuration, and the chip grid must keep its own
 drop to the feed points within the remaining 1%.
 
 Over the block, Metal1 to Metal5 and TopMetal1 are the block's. Only
-TopMetal2 is free for the chip.
+TopMetal2 is free for the chip, apart from the block's fill between the strap
+lanes (see Hand-off views).
 
 Hand-off views
 --------------
@@ -172,12 +173,23 @@ block's TopMetal1 straps. TopMetal1 carries no obstruction, so that the
 chip's vias can land anywhere on these pins, but it belongs to the block all
 the same, as stated under Power.
 
+The GDS carries metal fill on every metal from Metal1 to TopMetal2, on the
+filler datatype (22) of each layer, so that the block meets the kit's density
+rules on its own. The fill keeps 0.45 um from the block's own metal on Metal1
+to Metal5 and 3 um on the top metals, stays off the SRAMs on Metal1 to
+Metal4, and is not in the database, the DEF or the parasitics. It covers
+about 40% of TopMetal2, and leaves east-west lanes of 20 um free on
+TopMetal2 for the chip's supply straps described under Power. Where the chip
+routes anything else on TopMetal2 over the block, take the block's TopMetal2
+fill out by its datatype and fill the chip as a whole, because the abstract
+does not obstruct TopMetal2.
+
 The GDS has one top cell, ``stub_router``, with the die's lower left corner
 at the origin. Its extent is the abstract's outline, 2,903.52 um east and
 1,833.30 um north of the origin, because the abstract gives a SIZE and no
 ORIGIN. The extent is set by the
-placement boundary (189/4) and by the signal pins on the edges, and the
-layout carries no metal fill, so no shape lies outside the outline. Every pin
+placement boundary (189/4) and by the signal pins on the edges. The metal
+fill stays 2 um inside the die edge, so no shape lies outside the outline. Every pin
 of the abstract has a text label of its own name in the top cell, on the
 text datatype of the pin's metal and on one of the pin's shapes:
 

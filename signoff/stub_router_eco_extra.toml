@@ -1,0 +1,32 @@
+include = ["signoff/stub_router.limits.toml", "signoff/power_sources.toml", "signoff/stub_router_common.toml", "signoff/stub_router_eco_frozen.toml"]
+name = "stub_router_eco_extra"
+design = "build/eco/source/design.json"
+patience = 3
+
+# The fill-threshold revision: the patched copy's synthesis, and the routed
+# base changed by the layout's patch stage
+[files]
+synth = "build/eco/synth/stub_router.v"
+def = "build/eco/stub_router.def"
+gds = "build/eco/stub_router.gds"
+
+
+# The deck's extra rules, which run on one core each and take over an hour
+# here; this configuration differs from the sign-off one in this key only
+[decks]
+density = true
+extra_rules = true
+
+# The base runs that the twelve runs of the design description leave out
+[[extra_bench]]
+top = "stub_router_tb"
+files = ["build/eco/source/model/stub_router_model.sv", "build/eco/source/tb/stub_router_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=overlap", "+test=single_group", "+test=core_reset", "+test=cfg_reset", "+test=random +seed=1", "+test=random +seed=2"]
+
+# The change may add, remove, resize or move at most 1% of the 129,550 cells
+# placed in the routed base (sign-off's placed_cells of run r006, fill not counted)
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 1295

@@ -1,0 +1,15 @@
+include = ["signoff/stub_router.limits.toml", "signoff/power_sources.toml", "signoff/stub_router_common.toml"]
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/stub_router.v"
+def = "build/final/stub_router.def"
+gds = "build/final/stub_router.gds"
+
+
+# The deck's extra rules, which run on one core each and take over an hour
+# here; this configuration differs from the sign-off one in this key only
+[decks]
+density = true
+extra_rules = true
