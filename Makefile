@@ -210,8 +210,8 @@ scan-shift-eco: $(ECO_DIR)/$(DESIGN).odb
 # The runs' processor time is held to the bench's limit, because their wall
 # time grows whenever other jobs share the machine.
 ECO_BENCH_DIR = $(ECO_DIR)/bench
-ECO_EXTRA_RUNS = "+test=overlap" "+test=single_group" "+test=core_reset" "+test=cfg_reset" "+test=random +seed=1" \
-  "+test=random +seed=2"
+ECO_EXTRA_RUNS = "+test=overlap" "+test=single_group" "+test=core_reset" "+test=cfg_reset" "+test=tags" \
+  "+test=random +seed=1" "+test=random +seed=2"
 eco_design_field = python3 -c "import json; design = json.load(open('$(ECO_SOURCE)/design.json')); print($(1))"
 
 .PHONY: eco-bench

@@ -68,7 +68,7 @@
       "+test=registers",
       "+test=tags",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=config_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -58,17 +58,17 @@
+@@ -58,16 +58,16 @@
      "timescale": "1ns/1ps",
      "plusargs": [
        "+test=workload",
@@ -18,10 +18,9 @@
 -      "+test=core_reset",
 -      "+test=cfg_reset",
        "+test=registers",
-       "+test=tags",
+-      "+test=tags",
 -      "+test=random +seed=1",
--      "+test=random +seed=2"
-+      "+test=bank_full"
++      "+test=bank_full",
+       "+test=config_window"
      ]
    },
-   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@
    localparam int COMPARE_FROM = 4;
    localparam int CYCLE_LIMIT = 15000;
    localparam int MESSAGE_LIMIT = 40;
-@@ -150,6 +151,7 @@
+@@ -182,6 +183,7 @@
    logic [7:0] table_mirror [LINKS][MODULES];
    logic [15:0] enable_mirror = 16'hFFFF;
    logic [7:0] cap_mirror = 8'd240;
@@ -16,15 +16,15 @@
  
    // Traffic settings, changed by the test sequence at rising edges
    bit traffic_on = 1'b0;
-@@ -193,6 +195,7 @@
-   typedef struct packed {
+@@ -228,6 +230,7 @@
      logic [7:0] mask;
+     logic [7:0] old_mask;
      logic [7:0] delivered;
 +    logic [2:0] layer;
      logic [27:0] word;
    } sent_word_t;
    sent_word_t sent_words [int];
-@@ -255,6 +258,10 @@
+@@ -311,6 +314,10 @@
    logic previous_rready = 1'b0;
    logic [1:0] previous_rresp = '0;
    logic [31:0] previous_rdata = '0;
@@ -35,7 +35,7 @@
  
    // Frames that the run checks at its end
    int workload_first_frame = -1;
-@@ -271,6 +278,18 @@
+@@ -327,6 +334,18 @@
    bit expect_no_tag_errors = 1'b1;
    bit expect_complete_delivery = 1'b0;
    int stubs_per_frame = 0;
@@ -54,25 +54,23 @@
  
    // Error reporting
    function automatic void fail(input string message);
-@@ -338,6 +357,7 @@
+@@ -394,6 +413,7 @@
      foreach (table_mirror[l, m]) table_mirror[l][m] = 8'h00;
      enable_mirror = 16'hFFFF;
      cap_mirror = 8'd240;
 +    threshold_mirror = 3'd0;
-     model.cfg_reset();
-   endfunction
- 
-@@ -355,7 +375,9 @@
+     foreach (candidates[k]) candidates[k].model.cfg_reset();
+     open_writes.delete();
+     handshake_seen = 1'b0;
+@@ -412,6 +432,7 @@
        if (strobe[0]) cap_mirror = data[7:0];
        if (cap_mirror > 8'(BANK_CAP)) cap_mirror = 8'(BANK_CAP);
        if (cap_mirror < 8'(CAP_MIN)) cap_mirror = 8'(CAP_MIN);
 +      if (strobe[1]) threshold_mirror = data[10:8];
-       model.set_cap(cap_mirror);
-+      model.set_threshold(threshold_mirror);
      end else if (word_address >= 12'h400 && word_address <= 12'h7FC) begin
        link = int'(word_address[9:6]);
        module_index = int'(word_address[5:2]);
-@@ -370,7 +392,7 @@
+@@ -425,7 +446,7 @@
      word_address = {address[11:2], 2'b00};
      if (word_address == ID_ADDRESS) return ID_VALUE;
      if (word_address == LINK_ENABLE_ADDRESS) return {16'h0000, enable_mirror};
@@ -81,28 +79,38 @@
      if (word_address >= 12'h400 && word_address <= 12'h7FC)
        return {24'h000000, table_mirror[int'(word_address[9:6])][int'(word_address[5:2])]};
      return 32'h0000_0000;
-@@ -477,9 +499,10 @@
-     else if (entry[3]) double_words[link]++;
-     else single_words[link]++;
+@@ -563,6 +584,7 @@
+     int write_number;
+     int read_step;
+     int key;
++    logic [2:0] layer;
+     if (!core_live) return;
+     new_outcome = word_outcome(enable_mirror[link], table_mirror[link][word[27:24]]);
+     old_outcome = new_outcome;
+@@ -586,10 +608,12 @@
+ 
+     if (frame_position < VOTE_APPLY) early_words[int'(frame_id)] += 1;
      key = {11'd0, word[23:16], word[15:7], 4'(link)};
--    sent_words[key] = '{mask, 8'h00, word[27:0]};
-+    sent_words[key] = '{mask, 8'h00, entry[2:0], word[27:0]};
+-    sent_words[key] = '{new_outcome.mask, old_outcome.mask, 8'h00, word[27:0]};
++    layer = table_mirror[link][word[27:24]][2:0];
++    sent_words[key] = '{new_outcome.mask, old_outcome.mask, 8'h00, layer, word[27:0]};
+     if (write_number >= 0) return;
      for (int s = 0; s < SECTORS; s++) begin
-       if (mask[s]) offered[int'(frame_id) * SECTORS + s] += 1;
-+      if (mask[s] && entry[2:1] == 2'b00) inner_offered[int'(frame_id)] += 1;
+       if (new_outcome.mask[s]) offered[int'(frame_id) * SECTORS + s] += 1;
++      if (new_outcome.mask[s] && layer[2:1] == 2'b00) inner_offered[int'(frame_id)] += 1;
      end
    endfunction
  
-@@ -621,6 +644,8 @@
-       fail($sformatf("sector %0d stub of frame %0d inside frame %0d", sector, word[23:16], segment_frame[sector]));
-     sent.delivered[sector] = 1'b1;
+@@ -734,6 +758,8 @@
+       fail($sformatf("stub 0x%08h of link %0d on sectors 0x%02h, which mixes the old entry's 0x%02h and the new one's 0x%02h",
+                      word, link, sent.delivered, sent.old_mask, sent.mask));
      sent_words[key] = sent;
 +    drained_layer[layer_key(int'(segment_frame[sector]), sector, segment_seen[sector] - 1)] = sent.layer;
 +    if (sent.layer[2:1] == 2'b00) inner_of[int'(segment_frame[sector])] += 1;
      if (!min_position_of.exists(int'(word[23:16])) || position < min_position_of[int'(word[23:16])])
        min_position_of[int'(word[23:16])] = position;
    endfunction
-@@ -673,6 +698,10 @@
+@@ -786,6 +812,10 @@
      if (axi_rvalid && axi_rresp == SLVERR && axi_rdata != 32'h0) fail("read data not zero with SLVERR");
      if (monitor_valid && previous_bvalid && previous_bready && axi_bvalid) fail("axi_bvalid still high after its handshake");
      if (monitor_valid && previous_rvalid && previous_rready && axi_rvalid) fail("axi_rvalid still high after its handshake");
@@ -113,28 +121,10 @@
      monitor_valid = 1'b1;
      previous_bvalid = axi_bvalid;
      previous_bready = axi_bready;
-@@ -796,11 +825,15 @@
-       return;
-     end
- 
-+    // Apply the write in the cycle in which axi_bvalid rises. The registers
-+    // load at that edge, and the fill threshold acts in that very cycle.
-+    response = axi_bresp;
-+    if (response == OKAY) apply_write(address, data, strobe);
-+
-     // Hold bready low as asked, then take the response
-     repeat (bready_delay) cfg_edge();
-     axi_bready = 1'b1;
--    response = axi_bresp;
--    if (response == OKAY) apply_write(address, data, strobe);
-+    if (axi_bresp != response) fail($sformatf("write response for 0x%03h changed while held", address));
-     @(posedge core_clk);
-   endtask
- 
-@@ -1124,8 +1157,13 @@
-       "core_reset": check_core_reset();
+@@ -1465,8 +1495,13 @@
        "cfg_reset": check_cfg_reset();
        "tags": check_tags();
+       "config_window": check_config_window();
 +      "threshold_levels": check_threshold_levels();
 +      "threshold_meet": check_threshold_meet();
 +      "threshold_write": check_threshold_write();
@@ -145,7 +135,7 @@
      for (int s = 0; s < SECTORS; s++) begin
        if (segment_open[s] && !segment_aborted[s] && segment_seen[s] != segment_expected[s])
          fail($sformatf("sector %0d frame %0d: header count %0d but %0d stubs followed", s, segment_frame[s],
-@@ -1140,8 +1178,9 @@
+@@ -1481,8 +1516,9 @@
          announce($sformatf("frame %0d: %0d stubs on the sector ports", f % 256, total_of(f)));
        end
        $display("FIGURE stubs_per_frame %0d", stubs_per_frame);
@@ -157,7 +147,7 @@
      end
      $display("FIGURE header_latency_cycles %0d", max_latency);
      announce($sformatf("%0d headers, %0d model mismatches, %0d errors", headers_seen, mismatch_count, error_count));
-@@ -1350,7 +1389,7 @@
+@@ -1694,7 +1730,7 @@
      announce("cap above 240 and reserved bits");
      check_cfg_read(SECTOR_CONTROL_ADDRESS);
      check_write(SECTOR_CONTROL_ADDRESS, 32'h0000_07FF, 4'b0011, OKAY);
@@ -166,7 +156,7 @@
      check_write(SECTOR_CONTROL_ADDRESS, 32'h0000_0064, 4'hF, OKAY);
      check_read(SECTOR_CONTROL_ADDRESS, 32'h0000_0064, OKAY);
      announce("writing tables");
-@@ -1626,9 +1665,9 @@
+@@ -1970,9 +2006,9 @@
      announce("sector control");
      check_read(SECTOR_CONTROL_ADDRESS, 32'h0000_00F0, OKAY);
      check_write(SECTOR_CONTROL_ADDRESS, 32'hFFFF_FFF1, 4'hF, OKAY);
@@ -178,7 +168,52 @@
      check_write(SECTOR_CONTROL_ADDRESS, 32'h0000_0000, 4'b0010, OKAY);
      check_read(SECTOR_CONTROL_ADDRESS, 32'h0000_0035, OKAY);
      check_write(SECTOR_CONTROL_ADDRESS, 32'h0000_0005, 4'b0001, OKAY);
-@@ -1883,6 +1922,522 @@
+@@ -2238,11 +2274,16 @@
+     write_table(ENABLE_LINK, 0, table_entry(1'b1, 4, 1'b0, 0));
+     set_modules(ENABLE_LINK, 1);
+     write_table(CAP_LINK, 0, table_entry(1'b1, 1, 1'b0, 0));
++    write_table(CAP_LINK, 1, table_entry(1'b1, 1, 1'b0, 5));
+     set_modules(CAP_LINK, 1);
+     write_table(12, 0, table_entry(1'b1, 2, 1'b0, 0));
+     write_table(13, 0, table_entry(1'b1, 3, 1'b0, 0));
+     write_table(14, 0, table_entry(1'b1, 5, 1'b0, 0));
+     for (int l = 12; l <= 14; l++) set_modules(l, 1);
++
++    // Threshold 1 throughout, so that the layer of entry B keeps its stubs
++    // out of sector 5 once the background has filled it to 32
++    check_write(SECTOR_CONTROL_ADDRESS, 32'h0000_01F0, 4'hF, OKAY);
+     source_running = 1'b1;
+     wait_source_frame_start();
+     traffic_on = 1'b1;
+@@ -2257,7 +2298,13 @@
+       window_frame("link 4 disabled", offset, ENABLE_LINK, LINK_ENABLE_ADDRESS, 32'h0000_FFEF);
+       window_frame("link 4 enabled", offset, ENABLE_LINK, LINK_ENABLE_ADDRESS, 32'h0000_FFFF);
+       window_frame("cap 16 below the fill", offset, CAP_LINK, SECTOR_CONTROL_ADDRESS, 32'(LOW_CAP));
+-      window_frame("cap 240 on a full bank", offset, CAP_LINK, SECTOR_CONTROL_ADDRESS, 32'(BANK_CAP));
++      window_frame("cap 240 on a full bank", offset, CAP_LINK, SECTOR_CONTROL_ADDRESS, 32'h0000_01F0);
++
++      // Outer-layer stream into sector 1 above the level
++      set_modules(CAP_LINK, 1, 1);
++      window_frame("threshold 1 to 0 on a restricted bank", offset, CAP_LINK, SECTOR_CONTROL_ADDRESS, 32'h0000_00F0);
++      window_frame("threshold 0 to 1 above the level", offset, CAP_LINK, SECTOR_CONTROL_ADDRESS, 32'h0000_01F0);
++      set_modules(CAP_LINK, 1);
+     end
+     wait_source_frame_start();
+   endtask
+@@ -2291,10 +2338,11 @@
+                          window_names[i], step, step - write.response_cycle, write.first_step - write.response_cycle,
+                          WINDOW_AFTER_RESPONSE));
+     end
++    // The fill rule may remove an outer-layer stub, so a word may also reach no sector
+     incomplete = 0;
+     foreach (sent_words[key]) begin
+       if ((key % LINKS == TABLE_LINK || key % LINKS == ENABLE_LINK) && sent_words[key].delivered != sent_words[key].mask &&
+-          sent_words[key].delivered != sent_words[key].old_mask)
++          sent_words[key].delivered != sent_words[key].old_mask && sent_words[key].delivered != 8'h00)
+         incomplete++;
+     end
+     if (incomplete > 0)
+@@ -2349,6 +2397,522 @@
      end
    endtask
  
@@ -701,10 +736,10 @@
    // Run selection
    initial begin
      foreach (link_rate[l]) begin
-@@ -1930,6 +2485,12 @@
-       "registers": run_registers();
+@@ -2397,6 +2961,12 @@
        "tags": run_tags();
        "random": run_random();
+       "config_window": run_config_window();
 +      "threshold_workload": run_threshold_workload();
 +      "threshold_levels": run_threshold_levels();
 +      "threshold_meet": run_threshold_meet();
@@ -716,7 +751,7 @@
      finish_run();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -179,3 +179,107 @@
+@@ -301,3 +301,142 @@
  running while the vote pipeline is reset. Such a pulse is not a legal reset.
  The ``core_reset`` run asserts the reset at position 30, while
  ``count_valid`` is set, and the mutant passes it as the proof predicts.
@@ -725,14 +760,25 @@
 +-----------------------
 +
 +The revision's testbench is this testbench with the revision's patch applied
-+to a copy. It keeps every base run unchanged, with the threshold field at 0
-+while stubs flow, and adds six runs for the fill threshold. The testbench
-+mirrors the field and hands a write of SECTOR_CONTROL to the model in the
-+cycle in which ``axi_bvalid`` rises. The design loads the field at that edge,
-+and the rule acts in the same cycle, so the model must see the new value in
-+exactly that cycle. The ``registers`` and ``bank_full`` runs write 7 into bits
-+[10:8] before any stub is sent, and now expect 7 back when they read the
-+register.
++to a copy. It keeps every base run but ``config_window`` unchanged, with the
++threshold field at 0 while stubs flow, and adds six runs for the fill
++threshold. The testbench mirrors the field, and a write of it opens a window
++like any write of SECTOR_CONTROL (section Configuration writes), so the rule
++may act with the new value from the handshake edge to the fourth
++``core_clk`` edge after ``axi_bvalid`` rises. The design loads the field at
++the edge at which ``axi_bvalid`` rises, and the rule acts in the cycle that
++follows. The ``registers`` and ``bank_full`` runs write 7 into bits [10:8]
++before any stub is sent, and now expect 7 back when they read the register.
++
++In the revision's ``config_window`` run the threshold is 1 from the start.
++The background fills sectors 2, 3 and 5 to 35 before the stream, so that
++the stubs of entry B (layer 6) are removed in sector 5 while those of entry
++A (layer 1) are kept in sectors 2 and 3. The layer of each stub is then
++visible, and a stub that takes its sector from one entry and its layer from
++the other fails. A stub of either entry may therefore reach no sector. Each
++offset adds two frames in which link 8 streams layer 5 stubs into sector 1,
++filled beyond 32: the threshold written from 1 to 0 on the restricted bank,
++and from 0 back to 1.
 +
 +Every stub that leaves a sector port is matched to its sent word, so the
 +testbench knows the layer at each drain position. A run marks the frames in
@@ -746,47 +792,67 @@
 +
 +Build and run every run of the revision with ``make eco-bench``. It patches
 +the copy, builds it with Verilator, runs the twelve runs of the copy's design
-+description and the six base runs that the revision's sign-off lists as an
++description and the seven base runs that the revision's sign-off lists as an
 +extra bench, prints each run's processor time, and fails when a run does not
 +end with ``BENCH PASS`` or all of them together take more than 40 s of it.
 +
-+======================  ==============================================  ==================================================
-+Run                     Stimulus                                        Checks of its own
-+======================  ==============================================  ==================================================
-+``threshold_workload``  The full workload with threshold 7 and cap      At least 1,792 stubs in each of 8 steady frames,
-+                        240, half of the routed stubs of layers 0       the marked frames, the inner-layer share
-+                        and 1
-+``threshold_levels``    Full load in every other frame, threshold and   The marked frames, and with threshold 0 an
-+                        cap written in the frames between: 1 and 240,   outer-layer stub at position 224 or above
-+                        7 and 224, 7 and 223, 7 and 225, 0 and 240
-+``threshold_meet``      Threshold 1, sector 4 filled to 20 by link 8,   Each layer at position 31 in some frame, the
-+                        then link 0 (layer 2) and link 4 (layer 1) at   truncation flag, no switch or cutoff drop, every
-+                        full rate, started one or two cycles apart      outer-layer stub not kept counted once in
-+                                                                        SECTOR_FULL_DROPS
-+``threshold_write``     Full load with outer-layer overlap entries.     Outer-layer stubs where each value allows them,
-+                        Writes started at positions 170 (threshold      and no others, cap 240 reached after the clear
-+                        2, below the fill), 100 (7, above the fill),
-+                        236 (0), 100 (5 and cap 200 in one access),
-+                        and 246 (0), which lands in the next frame
-+                        before the older frame's cutoff
-+``threshold_resets``    Full load with threshold 2, core reset alone    SLVERR and the field kept during the core reset,
-+                        at position 120 for 40 cycles, configuration    a field read in the first cycle after it, 0 read
-+                        reset alone at position 116, a field write in   back after the configuration reset, outer-layer
-+                        the first cycle after it, links 0 to 7          stubs above level 64 once the field is cleared
-+                        restored with threshold 1
-+``threshold_registers`` Field and cap with every strobe, reserved       Read values, a read accepted after ``axi_bvalid``
-+                        bits set, reads started 0 to 5 cycles after a   returns the new value, configuration reset clears
-+                        field write, configuration reset, then links    the field
-+                        0 to 3 into sector 6 with threshold 1
-+======================  ==============================================  ==================================================
++=======================  ==============================================  ==================================================
++Run                      Stimulus                                        Checks of its own
++=======================  ==============================================  ==================================================
++``threshold_workload``   The full workload with threshold 7 and cap      At least 1,792 stubs in each of 8 steady frames,
++                         240, half of the routed stubs of layers 0       the marked frames, the inner-layer share
++                         and 1
++``threshold_levels``     Full load in every other frame, threshold and   The marked frames, and with threshold 0 an
++                         cap written in the frames between: 1 and 240,   outer-layer stub at position 224 or above
++                         7 and 224, 7 and 223, 7 and 225, 0 and 240
++``threshold_meet``       Threshold 1, sector 4 filled to 20 by link 8,   Each layer at position 31 in some frame, the
++                         then link 0 (layer 2) and link 4 (layer 1) at   truncation flag, no switch or cutoff drop, every
++                         full rate, started one or two cycles apart      outer-layer stub not kept counted once in
++                                                                         SECTOR_FULL_DROPS
++``threshold_write``      Full load with outer-layer overlap entries.     Outer-layer stubs where each value allows them,
++                         Writes started at positions 170 (threshold      and no others, cap 240 reached after the clear
++                         2, below the fill), 100 (7, above the fill),
++                         236 (0), 100 (5 and cap 200 in one access),
++                         and 246 (0), which lands in the next frame
++                         before the older frame's cutoff
++``threshold_resets``     Full load with threshold 2, core reset alone    SLVERR and the field kept during the core reset,
++                         at position 120 for 40 cycles, configuration    a field read in the first cycle after it, 0 read
++                         reset alone at position 116, a field write in   back after the configuration reset, outer-layer
++                         the first cycle after it, links 0 to 7          stubs above level 64 once the field is cleared
++                         restored with threshold 1
++``threshold_registers``  Field and cap with every strobe, reserved       Read values, a read accepted after ``axi_bvalid``
++                         bits set, reads started 0 to 5 cycles after a   returns the new value, configuration reset clears
++                         field write, configuration reset, then links    the field
++                         0 to 3 into sector 6 with threshold 1
++``config_window``        The base run with threshold 1, and two more     As in the base revision, for the threshold writes
++                         frames per offset: threshold 1 to 0 and 0 to    too
++                         1 under a layer 5 stream into sector 1
++=======================  ==============================================  ==================================================
++
++The threshold and layer checks of the revision's ``config_window`` run were
++seen to fail once, as in the base revision (section Checks seen to fail),
++on changed copies of the patched RTL:
++
++==========================================  ============  =============================================================
++Change in the scratch copy                  Result        First errors
++==========================================  ============  =============================================================
++Threshold read through 4 registers          pass          every threshold write reported 4 cycles after ``axi_bvalid``
++Threshold read through 5 registers          fail          cycle 2929: none of the 7 model candidates matches; sector 1
++                                                          header count 64, model 65
++Layer from the entry 2 cycles old           fail          cycle 881: none of the 7 model candidates matches; sector 5
++                                                          header count 37, model 35
++Table read through 5 registers              fail          cycle 881: none of the 7 model candidates matches; sector 2
++                                                          header count 92, model 91
++==========================================  ============  =============================================================
 +
 +The copy's design description runs ``workload``, the six ``threshold_``
-+runs, ``group_burst``, ``sync``, ``registers``, ``tags`` and ``bank_full``.
-+The extra bench holds ``overlap``, ``single_group``, ``core_reset``,
-+``cfg_reset`` and ``random`` with seeds 1 and 2. The ``threshold_resets``
-+run repeats both reset cases under full load. The twelve take about 12 s
-+together in the sign-off command's build, and ``make eco-bench`` runs all 18
-+in about 29 s.
++runs, ``group_burst``, ``sync``, ``registers``, ``bank_full`` and
++``config_window``. The extra bench holds ``overlap``, ``single_group``,
++``core_reset``, ``cfg_reset``, ``tags`` and ``random`` with seeds 1 and 2. The ``threshold_resets``
++run repeats both reset cases under full load. The twelve took 9.9 s of
++processor time together in the sign-off command's build, 0.7 s of it in
++``config_window``, and ``make eco-bench`` ran all 19 in 33.2 s of it, 2.4 s
++in ``config_window``.
 +
 +The ``threshold_workload`` run prints ``FIGURE stubs_per_frame`` for its own
 +load. The goal's figure is still that of the ``workload`` run, which keeps
@@ -809,9 +875,13 @@
 +
 +The sign-off command draws the revision's mutants from the patched RTL, so
 +its draw differs from the base revision's. With the twelve runs of the copy's
-+design description, all 30 mutants of the general draw and 19 of the 20
-+control mutants are caught, and the runs reach 99.7% of the RTL's lines and
-+98.6% of its branches.
++design description, 29 of the 30 mutants of the general draw and 19 of the
++20 control mutants are caught, and the runs reach 99.7% of the RTL's lines
++and 98.6% of its branches. The thirtieth, a constant bit inverted in the tag
++count of the vote (line 245 of ``rtl/frame_scheduler.sv``), is caught by
++``tags``, which left the twelve for ``config_window`` and runs in the extra
++bench. The revision does not change the frame scheduler, and the base
++revision's twelve runs include ``tags``.
 +
 +The survivor is again ``u_scheduler.count_valid is never reset``
 +(``rtl/frame_scheduler.sv`` line 275). The revision does not change the

@@ -37,6 +37,7 @@ package stub_router_model_pkg;
     logic sync_error;
     logic missing_sync;
     logic resync;
+    logic window;
   } frame_state;
 
   typedef struct packed {
@@ -62,6 +63,7 @@ package stub_router_model_pkg;
     logic [7:0] link_table [LINKS][16];
     logic [15:0] link_enable;
     logic [7:0] cap;
+    logic [7:0] cap_before;
 
     // Reset pin history
     bit pin_previous;
@@ -150,8 +152,91 @@ package stub_router_model_pkg;
       pin_previous = 0;
       pin_before_previous = 0;
       cfg_reset();
+      cap_before = cap;
       reset_datapath();
       clear_counters();
+    endfunction
+
+    // Copies for the cycles of a configuration write
+
+    function stub_router_model copy();
+      stub_router_model duplicate;
+      duplicate = new this;
+      return duplicate;
+    endfunction
+
+    // Compare element by element, because a whole-array compare is unrolled
+    // by the simulator's compiler
+    function bit same_state(stub_router_model other);
+      if (link_enable != other.link_enable || cap != other.cap || cap_before != other.cap_before)
+        return 0;
+      if (pin_previous != other.pin_previous || pin_before_previous != other.pin_before_previous ||
+          cycle != other.cycle)
+        return 0;
+      if (frame_active != other.frame_active || position != other.position || last_position != other.last_position ||
+          frame_bank != other.frame_bank || frame_number != other.frame_number || frame_acquire != other.frame_acquire ||
+          sync_error_in_frame != other.sync_error_in_frame || window_words != other.window_words ||
+          window_passed != other.window_passed || window_failed != other.window_failed)
+        return 0;
+      if (end_pending != other.end_pending || end_cycle != other.end_cycle || end_bank != other.end_bank ||
+          end_number != other.end_number || s1_frame != other.s1_frame || s2_frame != other.s2_frame)
+        return 0;
+      if (sync_errors != other.sync_errors || missing_syncs != other.missing_syncs || resyncs != other.resyncs ||
+          frame_status != other.frame_status)
+        return 0;
+      foreach (votes[tag])
+        if (votes[tag] != other.votes[tag])
+          return 0;
+      foreach (bank_history[i])
+        if (bank_history[i] != other.bank_history[i])
+          return 0;
+      for (int link = 0; link < LINKS; link++) begin
+        if (s1_valid[link] != other.s1_valid[link] || s1_word[link] != other.s1_word[link] ||
+            s2_valid[link] != other.s2_valid[link] || s2_word[link] != other.s2_word[link] ||
+            s2_entry[link] != other.s2_entry[link])
+          return 0;
+        if (link_received[link] != other.link_received[link] || link_tag_errors[link] != other.link_tag_errors[link] ||
+            link_unmapped[link] != other.link_unmapped[link] ||
+            link_switch_drops[link] != other.link_switch_drops[link])
+          return 0;
+        for (int module_index = 0; module_index < 16; module_index++)
+          if (link_table[link][module_index] != other.link_table[link][module_index])
+            return 0;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int s = 0; s < SECTORS; s++) begin
+          if (group_count[g][s] != other.group_count[g][s] || credits[g][s] != other.credits[g][s] ||
+              forward_first[g][s] != other.forward_first[g][s] || forward_second[g][s] != other.forward_second[g][s] ||
+              backward_first[g][s] != other.backward_first[g][s] ||
+              backward_second[g][s] != other.backward_second[g][s] || merge_count[s][g] != other.merge_count[s][g])
+            return 0;
+          for (int i = 0; i < group_count[g][s]; i++)
+            if (group_queue[g][s][i] != other.group_queue[g][s][i])
+              return 0;
+          for (int i = 0; i < merge_count[s][g]; i++)
+            if (merge_queue[s][g][i] != other.merge_queue[s][g][i])
+              return 0;
+        end
+      end
+      for (int s = 0; s < SECTORS; s++) begin
+        if (last_grant[s] != other.last_grant[s] || drain_active[s] != other.drain_active[s] ||
+            drain_bank[s] != other.drain_bank[s] || drain_count[s] != other.drain_count[s] ||
+            drain_start[s] != other.drain_start[s] || drain_address[s] != other.drain_address[s] ||
+            out_data[s] != other.out_data[s] || out_valid[s] != other.out_valid[s] || out_sof[s] != other.out_sof[s])
+          return 0;
+        if (sector_written[s] != other.sector_written[s] || sector_full_drops[s] != other.sector_full_drops[s] ||
+            sector_cutoff_drops[s] != other.sector_cutoff_drops[s] || sector_truncated[s] != other.sector_truncated[s])
+          return 0;
+        for (int b = 0; b < BANKS; b++) begin
+          if (written[s][b] != other.written[s][b] || accepted[s][b] != other.accepted[s][b] ||
+              dropped[s][b] != other.dropped[s][b] || cut[s][b] != other.cut[s][b])
+            return 0;
+          for (int address = 0; address < 256; address++)
+            if (bank_memory[s][b][address] != other.bank_memory[s][b][address])
+              return 0;
+        end
+      end
+      return 1;
     endfunction
 
     // Configuration
@@ -178,6 +263,26 @@ package stub_router_model_pkg;
         link_table[link][module_index] = 8'h00;
       link_enable = 16'hFFFF;
       cap = 8'(CAP_LIMIT);
+    endfunction
+
+    // Apply an accepted AXI write of a configuration register
+    function void write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+      logic [11:0] word_address;
+      word_address = {address[11:2], 2'b00};
+      if (word_address == 12'h004) begin
+        if (strobe[0])
+          link_enable[7:0] = data[7:0];
+        if (strobe[1])
+          link_enable[15:8] = data[15:8];
+      end
+      else if (word_address == 12'h008) begin
+        if (strobe[0])
+          set_cap(data[7:0]);
+      end
+      else if (word_address >= 12'h400 && word_address < 12'h800) begin
+        if (strobe[0])
+          link_table[word_address[9:6]][word_address[5:2]] = data[7:0];
+      end
     endfunction
 
     function bit core_in_reset();
@@ -304,6 +409,7 @@ package stub_router_model_pkg;
 
       pin_before_previous = pin_previous;
       pin_previous = pin_high;
+      cap_before = cap;
       cycle++;
     endfunction
 
@@ -362,9 +468,9 @@ package stub_router_model_pkg;
 
       route_stage();
 
-      pin_frame = schedule(link_data, link_valid, sync);
+      pin_frame = schedule(sync);
       for (int link = 0; link < LINKS; link++) begin
-        s1_valid[link] = link_valid[link] === 1'b1 && link_enable[link];
+        s1_valid[link] = link_valid[link] === 1'b1;
         s1_word[link] = link_data[32*link +: 32];
       end
       s1_frame = pin_frame;
@@ -380,7 +486,7 @@ package stub_router_model_pkg;
 
     // Frame scheduler for the words at the pins in this cycle
 
-    function frame_state schedule(logic [511:0] link_data, logic [15:0] link_valid, bit sync);
+    function frame_state schedule(bit sync);
       frame_state state;
       state = '0;
 
@@ -420,22 +526,6 @@ package stub_router_model_pkg;
       if (!frame_active)
         return state;
 
-      // Count the vote window
-      if (position <= WINDOW_LAST) begin
-        for (int link = 0; link < LINKS; link++) begin
-          if (link_valid[link] === 1'b1 && link_enable[link]) begin
-            logic [3:0] tag;
-            tag = link_data[32*link + 28 +: 4];
-            votes[tag]++;
-            window_words++;
-            if (tag == frame_number[3:0])
-              window_passed++;
-            else
-              window_failed++;
-          end
-        end
-      end
-
       // Take the vote at the switch position
       if (position == SWITCH_POSITION) begin
         if ((frame_acquire && window_words > 0) || (!frame_acquire && window_failed > window_passed)) begin
@@ -445,6 +535,7 @@ package stub_router_model_pkg;
       end
 
       state.active = 1;
+      state.window = position <= WINDOW_LAST;
       state.check = !frame_acquire;
       state.tag = frame_number[3:0];
       state.bank = frame_bank;
@@ -472,8 +563,13 @@ package stub_router_model_pkg;
     endfunction
 
     // Link input, S1 to S2, and scheduler counters
+    // The link enables and the table are read in S1, in the cycle after the
+    // word was at the pins, and the vote counts the words of enabled links
+    // from there.
 
     function void route_stage();
+      bit enabled;
+
       if (s1_frame.sync_error)
         sync_errors++;
       if (s1_frame.missing_sync)
@@ -482,9 +578,20 @@ package stub_router_model_pkg;
         resyncs++;
 
       for (int link = 0; link < LINKS; link++) begin
-        if (s1_valid[link])
+        enabled = s1_valid[link] && link_enable[link];
+        if (enabled)
           link_received[link]++;
-        s2_valid[link] = s1_valid[link];
+        if (enabled && s1_frame.window) begin
+          logic [3:0] tag;
+          tag = s1_word[link][31:28];
+          votes[tag]++;
+          window_words++;
+          if (tag == s1_frame.tag)
+            window_passed++;
+          else
+            window_failed++;
+        end
+        s2_valid[link] = enabled;
         s2_word[link] = s1_word[link];
         s2_entry[link] = link_table[link][s1_word[link][27:24]];
       end
@@ -610,8 +717,8 @@ package stub_router_model_pkg;
         int fallback;
 
         for (int b = 0; b < BANKS; b++) begin
-          closed[b] = cut[s][b] || written[s][b] >= int'(cap);
-          full[b] = written[s][b] >= int'(cap);
+          closed[b] = cut[s][b] || written[s][b] >= int'(cap_before);
+          full[b] = written[s][b] >= int'(cap_before);
         end
         foreach (returned[g])
           returned[g] = 0;

@@ -14,3 +14,11 @@ gds = "build/final/stub_router.gds"
 [decks]
 density = true
 extra_rules = false
+
+# The design description holds twelve runs, the command's limit, and gives
+# one place to config_window, so the second random seed runs from here
+[[extra_bench]]
+top = "stub_router_tb"
+files = ["model/stub_router_model.sv", "tb/stub_router_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=random +seed=2"]

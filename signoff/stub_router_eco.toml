@@ -23,7 +23,8 @@ extra_rules = false
 top = "stub_router_tb"
 files = ["build/eco/source/model/stub_router_model.sv", "build/eco/source/tb/stub_router_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=overlap", "+test=single_group", "+test=core_reset", "+test=cfg_reset", "+test=random +seed=1", "+test=random +seed=2"]
+plusargs = ["+test=overlap", "+test=single_group", "+test=core_reset", "+test=cfg_reset", "+test=tags", "+test=random +seed=1",
+  "+test=random +seed=2"]
 
 # The change may add, remove, resize or move at most 1% of the 129,550 cells
 # placed in the routed base (sign-off's placed_cells of run r006, fill not counted)

@@ -143,8 +143,40 @@ module stub_router_tb;
   int error_count = 0;
   int mismatch_count = 0;
 
-  // Reference model
-  stub_router_model model;
+  // Reference model, one copy for each core_clk edge at which the design
+  // may have taken each configuration write that is still in its window
+  class model_candidate;
+    stub_router_model model;
+    int first_new_step [int];
+    int last_new_step [int];
+    int born;
+    bit read_matched;
+  endclass
+  model_candidate candidates [$];
+
+  // Configuration writes. The design may take each one at any core_clk
+  // edge from its handshake to the fourth edge after axi_bvalid rises. A
+  // step of the model is the cycle after such an edge.
+  localparam int WINDOW_AFTER_RESPONSE = 4;
+  localparam int CANDIDATE_LIMIT = 64;
+  localparam int MERGE_INTERVAL = 32;
+  typedef struct {
+    int number;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    logic [7:0] old_entry;
+    logic [15:0] old_enable;
+    int first_step;
+    int response_cycle;
+    int last_step;
+  } config_write_t;
+  config_write_t open_writes [$];
+  config_write_t closed_writes [int];
+  int write_count = 0;
+  bit handshake_seen = 1'b0;
+  logic response_seen = 1'b0;
+  bit candidate_overflow = 1'b0;
 
   // Configuration as the core sees it
   logic [7:0] table_mirror [LINKS][MODULES];
@@ -190,8 +222,11 @@ module stub_router_tb;
   logic [7:0] release_frame = 8'd0;
 
   // Words sent, by frame, position and link
+  // The sectors of the entry that the word met, and of the entry before a
+  // write whose window it met (the same sectors for any other word)
   typedef struct packed {
     logic [7:0] mask;
+    logic [7:0] old_mask;
     logic [7:0] delivered;
     logic [27:0] word;
   } sent_word_t;
@@ -206,6 +241,25 @@ module stub_router_tb;
   longint single_words [LINKS];
   longint double_words [LINKS];
   longint unmapped_words [LINKS];
+
+  // What one valid word leads to under one enable and one table entry
+  typedef struct packed {
+    bit counted;
+    bit outside;
+    bit unmapped;
+    logic [1:0] copies;
+    logic [7:0] mask;
+  } word_outcome_t;
+
+  // Words that met a write in its window, counted once the write's cycle is known
+  typedef struct {
+    int write_number;
+    int read_step;
+    int link;
+    word_outcome_t old_outcome;
+    word_outcome_t new_outcome;
+  } deferred_word_t;
+  deferred_word_t deferred_words [$];
   int offered [int];
   int early_words [int];
 
@@ -244,7 +298,9 @@ module stub_router_tb;
   bit window_open = 1'b0;
   logic [11:0] window_address = '0;
   logic [31:0] window_values [$];
+  model_candidate window_owners [$];
   bit window_in_reset [$];
+  int window_start = 0;
 
   // AXI monitor history
   bit monitor_valid = 1'b0;
@@ -338,10 +394,12 @@ module stub_router_tb;
     foreach (table_mirror[l, m]) table_mirror[l][m] = 8'h00;
     enable_mirror = 16'hFFFF;
     cap_mirror = 8'd240;
-    model.cfg_reset();
+    foreach (candidates[k]) candidates[k].model.cfg_reset();
+    open_writes.delete();
+    handshake_seen = 1'b0;
   endfunction
 
-  // Apply a completed write to the bench's view and the model
+  // Apply an accepted write to the bench's view of the registers
   function automatic void apply_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
     logic [11:0] word_address;
     int link;
@@ -350,17 +408,14 @@ module stub_router_tb;
     if (word_address == LINK_ENABLE_ADDRESS) begin
       if (strobe[0]) enable_mirror[7:0] = data[7:0];
       if (strobe[1]) enable_mirror[15:8] = data[15:8];
-      model.set_link_enable(enable_mirror);
     end else if (word_address == SECTOR_CONTROL_ADDRESS) begin
       if (strobe[0]) cap_mirror = data[7:0];
       if (cap_mirror > 8'(BANK_CAP)) cap_mirror = 8'(BANK_CAP);
       if (cap_mirror < 8'(CAP_MIN)) cap_mirror = 8'(CAP_MIN);
-      model.set_cap(cap_mirror);
     end else if (word_address >= 12'h400 && word_address <= 12'h7FC) begin
       link = int'(word_address[9:6]);
       module_index = int'(word_address[5:2]);
       if (strobe[0]) table_mirror[link][module_index] = data[7:0];
-      model.set_table(link, module_index, table_mirror[link][module_index]);
     end
   endfunction
 
@@ -397,6 +452,7 @@ module stub_router_tb;
     sync_errors_seen = 0;
     missing_syncs_seen = 0;
     sent_words.delete();
+    deferred_words.delete();
   endfunction
 
   // Frame source, one step per cycle
@@ -459,27 +515,81 @@ module stub_router_tb;
     end
   endfunction
 
-  // Record one valid link word at the pins
-  function automatic void record_word(input int link, input logic [31:0] word);
-    logic [7:0] entry;
-    logic [7:0] mask;
-    int key;
-    if (!core_live || !enable_mirror[link]) return;
-    sent_valid[link]++;
+  function automatic word_outcome_t word_outcome(input bit enabled, input logic [7:0] entry);
+    word_outcome_t outcome;
+    outcome = '0;
+    if (!enabled) return outcome;
+    outcome.counted = 1'b1;
     if (!in_frame) begin
-      outframe_words[link]++;
-      return;
+      outcome.outside = 1'b1;
+      return outcome;
     end
+    outcome.mask = sector_mask(entry);
+    if (!entry[7]) outcome.unmapped = 1'b1;
+    else outcome.copies = entry[3] ? 2'd2 : 2'd1;
+    return outcome;
+  endfunction
+
+  function automatic void add_outcome(input int link, input word_outcome_t outcome,
+                                      ref longint received [LINKS], ref longint outside [LINKS],
+                                      ref longint unmapped [LINKS], ref longint one_copy [LINKS],
+                                      ref longint two_copies [LINKS]);
+    if (outcome.counted) received[link]++;
+    if (outcome.outside) outside[link]++;
+    if (outcome.unmapped) unmapped[link]++;
+    if (outcome.copies == 2'd1) one_copy[link]++;
+    if (outcome.copies == 2'd2) two_copies[link]++;
+  endfunction
+
+  // Outcome of a word under the values before an open write
+  function automatic word_outcome_t outcome_before(input config_write_t write, input int link, input logic [3:0] module_index);
+    logic [11:0] word_address;
+    bit enabled;
+    logic [7:0] entry;
+    word_address = {write.address[11:2], 2'b00};
+    enabled = enable_mirror[link];
+    entry = table_mirror[link][module_index];
+    if (word_address == LINK_ENABLE_ADDRESS) enabled = write.old_enable[link];
+    if (word_address == table_address(link, int'(module_index))) entry = write.old_entry;
+    return word_outcome(enabled, entry);
+  endfunction
+
+  // Record one valid link word at the pins. The link input reads the enable
+  // and the table entry in the next cycle, the model's step of that cycle.
+  function automatic void record_word(input int link, input logic [31:0] word);
+    word_outcome_t old_outcome;
+    word_outcome_t new_outcome;
+    word_outcome_t option;
+    int write_number;
+    int read_step;
+    int key;
+    if (!core_live) return;
+    new_outcome = word_outcome(enable_mirror[link], table_mirror[link][word[27:24]]);
+    old_outcome = new_outcome;
+    write_number = -1;
+    read_step = cycle + 1;
+
+    // A word read inside a write's window may meet the old or the new value
+    foreach (open_writes[i]) begin
+      if (read_step < open_writes[i].first_step) continue;
+      if (open_writes[i].last_step >= 0 && read_step >= open_writes[i].last_step) continue;
+      option = outcome_before(open_writes[i], link, word[27:24]);
+      if (option == new_outcome) continue;
+      if (write_number >= 0) fail($sformatf("link %0d word meets two configuration writes in their windows", link));
+      write_number = open_writes[i].number;
+      old_outcome = option;
+    end
+    if (!old_outcome.counted && !new_outcome.counted) return;
+    if (write_number < 0) add_outcome(link, new_outcome, sent_valid, outframe_words, unmapped_words, single_words, double_words);
+    else deferred_words.push_back('{write_number, read_step, link, old_outcome, new_outcome});
+    if (!in_frame) return;
+
     if (frame_position < VOTE_APPLY) early_words[int'(frame_id)] += 1;
-    entry = table_mirror[link][word[27:24]];
-    mask = sector_mask(entry);
-    if (!entry[7]) unmapped_words[link]++;
-    else if (entry[3]) double_words[link]++;
-    else single_words[link]++;
     key = {11'd0, word[23:16], word[15:7], 4'(link)};
-    sent_words[key] = '{mask, 8'h00, word[27:0]};
+    sent_words[key] = '{new_outcome.mask, old_outcome.mask, 8'h00, word[27:0]};
+    if (write_number >= 0) return;
     for (int s = 0; s < SECTORS; s++) begin
-      if (mask[s]) offered[int'(frame_id) * SECTORS + s] += 1;
+      if (new_outcome.mask[s]) offered[int'(frame_id) * SECTORS + s] += 1;
     end
   endfunction
 
@@ -613,13 +723,16 @@ module stub_router_tb;
     sent = sent_words[key];
     if (sent.word != word[27:0])
       fail($sformatf("sector %0d stub 0x%08h differs from the sent word 0x%07h", sector, word, sent.word));
-    if (!sent.mask[sector])
+    if (!sent.mask[sector] && !sent.old_mask[sector])
       fail($sformatf("sector %0d stub 0x%08h of link %0d is not routed to this sector", sector, word, link));
     if (sent.delivered[sector])
       fail($sformatf("sector %0d stub 0x%08h delivered twice", sector, word));
     if (word[23:16] != segment_frame[sector])
       fail($sformatf("sector %0d stub of frame %0d inside frame %0d", sector, word[23:16], segment_frame[sector]));
     sent.delivered[sector] = 1'b1;
+    if (sent.mask != sent.old_mask && (sent.delivered & ~sent.mask) != 8'h00 && (sent.delivered & ~sent.old_mask) != 8'h00)
+      fail($sformatf("stub 0x%08h of link %0d on sectors 0x%02h, which mixes the old entry's 0x%02h and the new one's 0x%02h",
+                     word, link, sent.delivered, sent.old_mask, sent.mask));
     sent_words[key] = sent;
     if (!min_position_of.exists(int'(word[23:16])) || position < min_position_of[int'(word[23:16])])
       min_position_of[int'(word[23:16])] = position;
@@ -683,35 +796,192 @@ module stub_router_tb;
     previous_rdata = axi_rdata;
   endfunction
 
-  // Compare with the model and check the ports, just before each rising edge
+  // Open a window for each accepted write of a configuration register, and
+  // end it four cycles after its response
+  function automatic void track_config_writes();
+    config_write_t write;
+    if (!cfg_rst_n) begin
+      handshake_seen = 1'b0;
+      response_seen = 1'b0;
+      return;
+    end
+
+    // The handshake completes at the next cfg_clk rising edge, the first
+    // edge at which the design may take the write
+    if (axi_awvalid && axi_awready && axi_wvalid && axi_wready) begin
+      if (!handshake_seen && is_writable(axi_awaddr)) begin
+        write.number = write_count;
+        write.address = {axi_awaddr[11:2], 2'b00};
+        write.data = axi_wdata;
+        write.strobe = axi_wstrb;
+        write.old_entry = table_mirror[int'(axi_awaddr[9:6])][int'(axi_awaddr[5:2])];
+        write.old_enable = enable_mirror;
+        write.first_step = cycle + (cfg_clk ? 2 : 1);
+        write.response_cycle = -1;
+        write.last_step = -1;
+        open_writes.push_back(write);
+        write_count++;
+        apply_write(axi_awaddr, axi_wdata, axi_wstrb);
+      end
+      handshake_seen = 1'b1;
+    end else begin
+      handshake_seen = 1'b0;
+    end
+
+    // axi_bvalid rose at the edge that began this cycle
+    if (axi_bvalid && !response_seen) begin
+      foreach (open_writes[i]) begin
+        if (open_writes[i].response_cycle < 0) begin
+          open_writes[i].response_cycle = cycle;
+          open_writes[i].last_step = cycle + WINDOW_AFTER_RESPONSE;
+          break;
+        end
+      end
+    end
+    response_seen = axi_bvalid;
+  endfunction
+
+  function automatic model_candidate copy_candidate(input model_candidate original);
+    model_candidate duplicate;
+    duplicate = new;
+    duplicate.model = original.model.copy();
+    duplicate.first_new_step = original.first_new_step;
+    duplicate.last_new_step = original.last_new_step;
+    duplicate.born = cycle;
+    return duplicate;
+  endfunction
+
+  // Before this cycle's step, let every candidate that still holds the old
+  // value of an open write either keep it or take the new one, as a copy of
+  // its own. Writes are taken in order, and at the window's end by all.
+  function automatic void split_candidates();
+    model_candidate candidate;
+    model_candidate duplicate;
+    int count;
+    bit closed;
+    closed = 1'b0;
+    foreach (open_writes[i]) begin
+      if (cycle < open_writes[i].first_step) continue;
+      count = candidates.size();
+      for (int k = 0; k < count; k++) begin
+        candidate = candidates[k];
+        if (candidate.first_new_step.exists(open_writes[i].number)) continue;
+        if (i > 0 && !candidate.first_new_step.exists(open_writes[i - 1].number)) continue;
+        if (open_writes[i].last_step >= 0 && cycle >= open_writes[i].last_step) begin
+          candidate.model.write_register(open_writes[i].address, open_writes[i].data, open_writes[i].strobe);
+          candidate.first_new_step[open_writes[i].number] = cycle;
+          candidate.last_new_step[open_writes[i].number] = cycle;
+        end else if (candidates.size() < CANDIDATE_LIMIT) begin
+          duplicate = copy_candidate(candidate);
+          duplicate.model.write_register(open_writes[i].address, open_writes[i].data, open_writes[i].strobe);
+          duplicate.first_new_step[open_writes[i].number] = cycle;
+          duplicate.last_new_step[open_writes[i].number] = cycle;
+          candidates.push_back(duplicate);
+        end else if (!candidate_overflow) begin
+          candidate_overflow = 1'b1;
+          fail($sformatf("more than %0d model candidates, write %0d not split further", CANDIDATE_LIMIT,
+                         open_writes[i].number));
+        end
+      end
+    end
+
+    // Close the windows that every candidate has passed
+    while (open_writes.size() > 0 && open_writes[0].last_step >= 0 && cycle >= open_writes[0].last_step) begin
+      closed_writes[open_writes[0].number] = open_writes[0];
+      void'(open_writes.pop_front());
+      closed = 1'b1;
+    end
+    if (closed || (candidates.size() > 1 && cycle % MERGE_INTERVAL == 0)) merge_candidates();
+  endfunction
+
+  // Keep one of each group of candidates whose states are equal. The one
+  // kept stands for the steps of all of them, which the traffic did not
+  // tell apart.
+  function automatic void merge_candidates();
+    model_candidate kept [$];
+    int match;
+    foreach (candidates[k]) begin
+      match = -1;
+      foreach (kept[j]) begin
+        if (match < 0 && kept[j].model.same_state(candidates[k].model)) match = j;
+      end
+      if (match < 0) begin
+        kept.push_back(candidates[k]);
+      end else begin
+        foreach (candidates[k].first_new_step[number]) begin
+          if (!kept[match].first_new_step.exists(number)) continue;
+          if (candidates[k].first_new_step[number] < kept[match].first_new_step[number])
+            kept[match].first_new_step[number] = candidates[k].first_new_step[number];
+          if (candidates[k].last_new_step[number] > kept[match].last_new_step[number])
+            kept[match].last_new_step[number] = candidates[k].last_new_step[number];
+        end
+      end
+    end
+    candidates = kept;
+  endfunction
+
+  // Step every candidate, compare with the model and check the ports, just
+  // before each rising edge. Candidates that differ from the design are
+  // dropped, and the design fails when none is left.
   task automatic check_cycle();
-    logic [255:0] expected_data;
-    logic [7:0] expected_valid;
-    logic [7:0] expected_sof;
-    model.step(core_rst_n, link_data, link_valid, frame_sync, expected_data, expected_valid, expected_sof);
+    logic [255:0] expected_data [$];
+    logic [7:0] expected_valid [$];
+    logic [7:0] expected_sof [$];
+    logic [255:0] data;
+    logic [7:0] valid;
+    logic [7:0] sof;
+    model_candidate kept [$];
+    track_config_writes();
+    split_candidates();
+    foreach (candidates[k]) begin
+      candidates[k].model.step(core_rst_n, link_data, link_valid, frame_sync, data, valid, sof);
+      expected_data.push_back(data);
+      expected_valid.push_back(valid);
+      expected_sof.push_back(sof);
+    end
     if (cycle >= COMPARE_FROM) begin
-      for (int s = 0; s < SECTORS; s++) begin
-        if (sector_valid[s] !== expected_valid[s] || sector_sof[s] !== expected_sof[s] ||
-            sector_data[32*s +: 32] !== expected_data[32*s +: 32]) begin
-          mismatch_count++;
-          if (mismatch_count <= 12)
-            fail($sformatf("sector %0d: valid %0b sof %0b data 0x%08h, model valid %0b sof %0b data 0x%08h", s,
-                           sector_valid[s], sector_sof[s], sector_data[32*s +: 32], expected_valid[s],
-                           expected_sof[s], expected_data[32*s +: 32]));
-          else
-            error_count++;
+      foreach (candidates[k]) begin
+        if (sector_valid === expected_valid[k] && sector_sof === expected_sof[k] && sector_data === expected_data[k])
+          kept.push_back(candidates[k]);
+      end
+      if (kept.size() > 0) begin
+        candidates = kept;
+      end else begin
+        if (candidates.size() > 1 && mismatch_count < 12)
+          fail($sformatf("none of the %0d model candidates for the configuration writes matches the design",
+                         candidates.size()));
+        for (int s = 0; s < SECTORS; s++) begin
+          if (sector_valid[s] !== expected_valid[0][s] || sector_sof[s] !== expected_sof[0][s] ||
+              sector_data[32*s +: 32] !== expected_data[0][32*s +: 32]) begin
+            mismatch_count++;
+            if (mismatch_count <= 12)
+              fail($sformatf("sector %0d: valid %0b sof %0b data 0x%08h, model valid %0b sof %0b data 0x%08h", s,
+                             sector_valid[s], sector_sof[s], sector_data[32*s +: 32], expected_valid[0][s],
+                             expected_sof[0][s], expected_data[0][32*s +: 32]));
+            else
+              error_count++;
+          end
         end
       end
       check_ports();
     end
     if (window_open) begin
-      window_values.push_back(model.read_register(window_address));
-      window_in_reset.push_back(model.core_in_reset());
+      foreach (candidates[k]) begin
+        window_values.push_back(candidates[k].model.read_register(window_address));
+        window_owners.push_back(candidates[k]);
+        window_in_reset.push_back(candidates[k].model.core_in_reset());
+      end
     end
     if (cfg_clk) monitor_axi();
   endtask
 
-  initial model = new(BUFFER_DEPTH);
+  initial begin
+    model_candidate first;
+    first = new;
+    first.model = new(BUFFER_DEPTH);
+    first.born = 0;
+    candidates.push_back(first);
+  end
 
   always @(negedge core_clk) begin
     #(period_ns * 0.375);
@@ -796,11 +1066,12 @@ module stub_router_tb;
       return;
     end
 
-    // Hold bready low as asked, then take the response
+    // Hold bready low as asked, then take the response. The bench's view of
+    // the registers changed at the handshake (see track_config_writes).
+    response = axi_bresp;
     repeat (bready_delay) cfg_edge();
     axi_bready = 1'b1;
-    response = axi_bresp;
-    if (response == OKAY) apply_write(address, data, strobe);
+    if (axi_bresp != response) fail($sformatf("write response for 0x%03h changed while held", address));
     @(posedge core_clk);
   endtask
 
@@ -815,7 +1086,9 @@ module stub_router_tb;
     axi_rready = 1'b1;
     window_address = {address[11:2], 2'b00};
     window_values.delete();
+    window_owners.delete();
     window_in_reset.delete();
+    window_start = cycle;
     window_open = 1'b1;
 
     // Wait for the address handshake
@@ -876,6 +1149,15 @@ module stub_router_tb;
     check_read(address, cfg_register_value(address), OKAY);
   endtask
 
+  // Drop the candidates that held the read value in none of the read's cycles
+  function automatic void drop_unread_candidates();
+    model_candidate kept [$];
+    foreach (candidates[k]) begin
+      if (candidates[k].read_matched || candidates[k].born > window_start) kept.push_back(candidates[k]);
+    end
+    candidates = kept;
+  endfunction
+
   // Read a core register and check it against the model over the read's window
   task automatic check_core_read(input logic [11:0] address, output logic [31:0] data);
     logic [1:0] response;
@@ -891,7 +1173,13 @@ module stub_router_tb;
       all_reset &= window_in_reset[i];
     end
     matched = 1'b0;
-    foreach (window_values[i]) matched |= (window_values[i] == data);
+    foreach (candidates[k]) candidates[k].read_matched = 1'b0;
+    foreach (window_values[i]) begin
+      if (window_values[i] == data) begin
+        matched = 1'b1;
+        window_owners[i].read_matched = 1'b1;
+      end
+    end
     if (response == SLVERR) begin
       if (!any_reset) fail($sformatf("read of 0x%03h: SLVERR while the core is out of reset", address));
       if (data != 32'h0) fail($sformatf("read of 0x%03h: SLVERR with data 0x%08h", address, data));
@@ -901,6 +1189,8 @@ module stub_router_tb;
       else if (!matched)
         fail($sformatf("read of 0x%03h: 0x%08h, model 0x%08h", address, data,
                        window_values.size() > 0 ? window_values[window_values.size() - 1] : 32'h0));
+      else
+        drop_unread_candidates();
     end else begin
       fail($sformatf("read of 0x%03h: response %0d", address, response));
     end
@@ -1032,8 +1322,15 @@ module stub_router_tb;
     check_read(STATUS_ADDRESS, 32'h0, OKAY);
   endtask
 
-  // Accounting identity over the counters read at the end
-  task automatic check_accounting();
+  // Accounting identity over the counters read at the end. A word that met a
+  // write in its window is counted with the value that the candidate's step
+  // for that write gives it. Errors are printed only when report is set.
+  function automatic int accounting_errors(input model_candidate candidate, input bit report);
+    longint received_words [LINKS];
+    longint outside_words [LINKS];
+    longint unmapped_sent [LINKS];
+    longint one_copy [LINKS];
+    longint two_copies [LINKS];
     longint copies_low;
     longint copies_high;
     longint outcomes;
@@ -1044,6 +1341,21 @@ module stub_router_tb;
     longint overlap_low;
     longint overlap_high;
     bit exact;
+    bit taken;
+    string problems [$];
+
+    received_words = sent_valid;
+    outside_words = outframe_words;
+    unmapped_sent = unmapped_words;
+    one_copy = single_words;
+    two_copies = double_words;
+    foreach (deferred_words[i]) begin
+      taken = candidate.first_new_step.exists(deferred_words[i].write_number) &&
+              deferred_words[i].read_step >= candidate.first_new_step[deferred_words[i].write_number];
+      add_outcome(deferred_words[i].link, taken ? deferred_words[i].new_outcome : deferred_words[i].old_outcome, received_words,
+                  outside_words, unmapped_sent, one_copy, two_copies);
+    end
+
     copies_low = 0;
     copies_high = 0;
     outcomes = 0;
@@ -1052,27 +1364,31 @@ module stub_router_tb;
       received = longint'(link_counter[l][RECEIVED]);
       tag_errors = longint'(link_counter[l][TAG_ERRORS]);
       unmapped = longint'(link_counter[l][UNMAPPED]);
-      if (received != sent_valid[l])
-        fail($sformatf("link %0d received %0d, bench sent %0d counted words", l, received, sent_valid[l]));
-      if (tag_errors < outframe_words[l])
-        fail($sformatf("link %0d tag errors %0d below its %0d words outside a frame", l, tag_errors, outframe_words[l]));
+      if (received != received_words[l])
+        problems.push_back($sformatf("link %0d received %0d, bench sent %0d counted words", l, received, received_words[l]));
+      if (tag_errors < outside_words[l])
+        problems.push_back($sformatf("link %0d tag errors %0d below its %0d words outside a frame", l, tag_errors,
+                                     outside_words[l]));
       if (tag_errors + unmapped > received)
-        fail($sformatf("link %0d tag errors %0d and unmapped %0d exceed received %0d", l, tag_errors, unmapped, received));
-      if (expect_no_tag_errors && tag_errors != outframe_words[l])
-        fail($sformatf("link %0d tag errors %0d, expected only its %0d words outside a frame", l, tag_errors,
-                       outframe_words[l]));
+        problems.push_back($sformatf("link %0d tag errors %0d and unmapped %0d exceed received %0d", l, tag_errors,
+                                     unmapped, received));
+      if (expect_no_tag_errors && tag_errors != outside_words[l])
+        problems.push_back($sformatf("link %0d tag errors %0d, expected only its %0d words outside a frame", l,
+                                     tag_errors, outside_words[l]));
       routed = received - tag_errors - unmapped;
-      if (tag_errors == outframe_words[l]) begin
-        if (unmapped != unmapped_words[l])
-          fail($sformatf("link %0d unmapped %0d, bench sent %0d unmapped words", l, unmapped, unmapped_words[l]));
-        copies_low += single_words[l] + 2 * double_words[l];
-        copies_high += single_words[l] + 2 * double_words[l];
+      if (tag_errors == outside_words[l]) begin
+        if (unmapped != unmapped_sent[l])
+          problems.push_back($sformatf("link %0d unmapped %0d, bench sent %0d unmapped words", l, unmapped,
+                                       unmapped_sent[l]));
+        copies_low += one_copy[l] + 2 * two_copies[l];
+        copies_high += one_copy[l] + 2 * two_copies[l];
       end else begin
-        if (unmapped > unmapped_words[l] || unmapped < unmapped_words[l] - (tag_errors - outframe_words[l]))
-          fail($sformatf("link %0d unmapped %0d out of range for %0d unmapped words sent", l, unmapped, unmapped_words[l]));
-        overlap_low = routed - single_words[l];
+        if (unmapped > unmapped_sent[l] || unmapped < unmapped_sent[l] - (tag_errors - outside_words[l]))
+          problems.push_back($sformatf("link %0d unmapped %0d out of range for %0d unmapped words sent", l, unmapped,
+                                       unmapped_sent[l]));
+        overlap_low = routed - one_copy[l];
         if (overlap_low < 0) overlap_low = 0;
-        overlap_high = (double_words[l] < routed) ? double_words[l] : routed;
+        overlap_high = (two_copies[l] < routed) ? two_copies[l] : routed;
         if (overlap_low != overlap_high) exact = 1'b0;
         copies_low += routed + overlap_low;
         copies_high += routed + overlap_high;
@@ -1084,15 +1400,38 @@ module stub_router_tb;
       outcomes += longint'(sector_counter[s][FULL_DROPS]);
       outcomes += longint'(sector_counter[s][CUTOFF_DROPS]);
       if (sector_counter[s][WRITTEN] != delivered[s])
-        fail($sformatf("sector %0d written %0d, but %0d stubs left its port", s, sector_counter[s][WRITTEN], delivered[s]));
+        problems.push_back($sformatf("sector %0d written %0d, but %0d stubs left its port", s, sector_counter[s][WRITTEN],
+                                     delivered[s]));
       if (sector_counter[s][TRUNCATED] != truncated_headers[s])
-        fail($sformatf("sector %0d truncated %0d, but %0d headers carried the flag", s, sector_counter[s][TRUNCATED],
-                       truncated_headers[s]));
+        problems.push_back($sformatf("sector %0d truncated %0d, but %0d headers carried the flag", s,
+                                     sector_counter[s][TRUNCATED], truncated_headers[s]));
     end
     if (outcomes < copies_low || outcomes > copies_high)
-      fail($sformatf("routed copies %0d to %0d, but written and dropped add up to %0d", copies_low, copies_high, outcomes));
-    announce($sformatf("accounting: %0d routed copies%s, %0d written or dropped", copies_low,
-                       exact ? "" : $sformatf(" (up to %0d)", copies_high), outcomes));
+      problems.push_back($sformatf("routed copies %0d to %0d, but written and dropped add up to %0d", copies_low,
+                                   copies_high, outcomes));
+    if (report) begin
+      foreach (problems[i]) fail(problems[i]);
+      announce($sformatf("accounting: %0d routed copies%s, %0d written or dropped", copies_low,
+                         exact ? "" : $sformatf(" (up to %0d)", copies_high), outcomes));
+    end
+    return problems.size();
+  endfunction
+
+  // Take the first candidate whose write cycles make the sums add up
+  task automatic check_accounting();
+    int chosen;
+    chosen = 0;
+    if (deferred_words.size() > 0) begin
+      announce($sformatf("%0d words met a write in its window, %0d model candidates left", deferred_words.size(),
+                         candidates.size()));
+      foreach (candidates[k]) begin
+        if (accounting_errors(candidates[k], 1'b0) == 0) begin
+          chosen = k;
+          break;
+        end
+      end
+    end
+    void'(accounting_errors(candidates[chosen], 1'b1));
     announce($sformatf("%0d sync errors and %0d missing pulses", sync_errors_read, missing_syncs_read));
     if (sync_errors_read != sync_errors_seen)
       fail($sformatf("SYNC_ERRORS %0d, bench saw %0d misplaced pulses", sync_errors_read, sync_errors_seen));
@@ -1105,7 +1444,8 @@ module stub_router_tb;
     int missing;
     missing = 0;
     foreach (sent_words[key]) begin
-      if (sent_words[key].mask != sent_words[key].delivered) missing++;
+      if (sent_words[key].mask != sent_words[key].delivered && sent_words[key].old_mask != sent_words[key].delivered)
+        missing++;
     end
     if (missing > 0) fail($sformatf("%0d routed words did not reach every sector of their entry", missing));
   endfunction
@@ -1124,6 +1464,7 @@ module stub_router_tb;
       "core_reset": check_core_reset();
       "cfg_reset": check_cfg_reset();
       "tags": check_tags();
+      "config_window": check_config_window();
       default: ;
     endcase
     for (int s = 0; s < SECTORS; s++) begin
@@ -1266,6 +1607,9 @@ module stub_router_tb;
       write_table(l, 3, table_entry(1'b1, 0, 1'b0, 3));
       set_modules(l, 1, 3);
     end
+
+    // Let the last write's window pass, so that the offered count holds all four
+    wait_cycles(WINDOW_AFTER_RESPONSE);
     for (int bank = 0; bank < 2; bank++) begin
       if (bank > 0) begin
         wait_source_frame_start();
@@ -1836,6 +2180,128 @@ module stub_router_tb;
                      total, early_words[jump_frame], early_words[lone_frame], VOTE_APPLY));
   endtask
 
+  // Configuration writes with traffic through their windows. In each frame
+  // one link streams words of the written entry or link, or into the sector
+  // whose cap is written, in every cycle from well before the write's
+  // handshake to well after its window. Each offset starts the stream one
+  // cycle and the write two cycles later, so that the write meets the
+  // stream and the frame in another phase.
+  localparam int WINDOW_OFFSETS = 3;
+  localparam int BACKGROUND_LAST = 34;
+  localparam int STREAM_FIRST = 36;
+  localparam int WRITE_POSITION = 80;
+  localparam int STREAM_LAST = 120;
+  localparam int TABLE_LINK = 0;
+  localparam int TABLE_MODULE = 5;
+  localparam int ENABLE_LINK = 4;
+  localparam int CAP_LINK = 8;
+  localparam int LOW_CAP = 16;
+
+  // Entries of the written module: every field of B differs from A, and the
+  // invalid entry's sector, overlap and layer differ from A's
+  localparam logic [7:0] ENTRY_A = {1'b1, 3'd2, 1'b1, 3'd1};
+  localparam logic [7:0] ENTRY_B = {1'b1, 3'd5, 1'b0, 3'd6};
+  localparam logic [7:0] ENTRY_INVALID = {1'b0, 3'd6, 1'b0, 3'd7};
+
+  string window_names [$];
+  int window_writes [$];
+
+  // One frame: background into the sectors of the entries, then the stream
+  // and the write
+  task automatic window_frame(input string name, input int offset, input int stream_link, input logic [11:0] address,
+                              input logic [31:0] data);
+    logic [31:0] count;
+    wait_source_frame_start();
+    set_rates(12, 14, 100);
+    wait_source_position(BACKGROUND_LAST + 1);
+    set_rates(12, 14, 0);
+    wait_source_position(STREAM_FIRST + offset);
+    link_rate[stream_link] = 100;
+    wait_source_position(WRITE_POSITION + 2 * offset);
+    check_write(address, data, 4'hF, OKAY);
+    window_names.push_back($sformatf("%s, offset %0d", name, offset));
+    window_writes.push_back(write_count - 1);
+    wait_source_position(STREAM_LAST + offset);
+    link_rate[stream_link] = 0;
+
+    // Read the stream link's counters after each write, because the effects
+    // of two writes on a counter can cancel by the end of the run
+    wait_cycles(4);
+    check_core_read(link_counter_address(stream_link, RECEIVED), count);
+    check_core_read(link_counter_address(stream_link, UNMAPPED), count);
+  endtask
+
+  task automatic run_config_window();
+    announce("writing link tables");
+    write_table(TABLE_LINK, TABLE_MODULE, ENTRY_A);
+    set_modules(TABLE_LINK, 1, TABLE_MODULE);
+    write_table(ENABLE_LINK, 0, table_entry(1'b1, 4, 1'b0, 0));
+    set_modules(ENABLE_LINK, 1);
+    write_table(CAP_LINK, 0, table_entry(1'b1, 1, 1'b0, 0));
+    set_modules(CAP_LINK, 1);
+    write_table(12, 0, table_entry(1'b1, 2, 1'b0, 0));
+    write_table(13, 0, table_entry(1'b1, 3, 1'b0, 0));
+    write_table(14, 0, table_entry(1'b1, 5, 1'b0, 0));
+    for (int l = 12; l <= 14; l++) set_modules(l, 1);
+    source_running = 1'b1;
+    wait_source_frame_start();
+    traffic_on = 1'b1;
+    for (int offset = 0; offset < WINDOW_OFFSETS; offset++) begin
+      announce($sformatf("stream from position %0d, write at position %0d", STREAM_FIRST + offset,
+                         WRITE_POSITION + 2 * offset));
+      window_frame("entry A to B", offset, TABLE_LINK, table_address(TABLE_LINK, TABLE_MODULE), {24'h0, ENTRY_B});
+      window_frame("entry B to A", offset, TABLE_LINK, table_address(TABLE_LINK, TABLE_MODULE), {24'h0, ENTRY_A});
+      window_frame("entry A to invalid", offset, TABLE_LINK, table_address(TABLE_LINK, TABLE_MODULE),
+                   {24'h0, ENTRY_INVALID});
+      window_frame("entry invalid to A", offset, TABLE_LINK, table_address(TABLE_LINK, TABLE_MODULE), {24'h0, ENTRY_A});
+      window_frame("link 4 disabled", offset, ENABLE_LINK, LINK_ENABLE_ADDRESS, 32'h0000_FFEF);
+      window_frame("link 4 enabled", offset, ENABLE_LINK, LINK_ENABLE_ADDRESS, 32'h0000_FFFF);
+      window_frame("cap 16 below the fill", offset, CAP_LINK, SECTOR_CONTROL_ADDRESS, 32'(LOW_CAP));
+      window_frame("cap 240 on a full bank", offset, CAP_LINK, SECTOR_CONTROL_ADDRESS, 32'(BANK_CAP));
+    end
+    wait_source_frame_start();
+  endtask
+
+  // Each write is taken at one step that the design's outputs single out,
+  // and every word of the written entries went wholly to the old or the
+  // new entry's sectors
+  task automatic check_config_window();
+    int write_number;
+    int step;
+    bit resolved;
+    config_write_t write;
+    int incomplete;
+    foreach (window_writes[i]) begin
+      write_number = window_writes[i];
+      if (!closed_writes.exists(write_number)) begin
+        fail($sformatf("%s: write %0d has no closed window", window_names[i], write_number));
+        continue;
+      end
+      write = closed_writes[write_number];
+      step = candidates[0].first_new_step[write_number];
+      resolved = 1'b1;
+      foreach (candidates[k]) begin
+        if (candidates[k].first_new_step[write_number] != step || candidates[k].last_new_step[write_number] != step)
+          resolved = 1'b0;
+      end
+      if (!resolved)
+        fail($sformatf("%s: the traffic leaves steps %0d to %0d for the write", window_names[i],
+                       candidates[0].first_new_step[write_number], candidates[0].last_new_step[write_number]));
+      announce($sformatf("%s: taken from step %0d, %0d cycles after axi_bvalid rose (allowed %0d to %0d)",
+                         window_names[i], step, step - write.response_cycle, write.first_step - write.response_cycle,
+                         WINDOW_AFTER_RESPONSE));
+    end
+    incomplete = 0;
+    foreach (sent_words[key]) begin
+      if ((key % LINKS == TABLE_LINK || key % LINKS == ENABLE_LINK) && sent_words[key].delivered != sent_words[key].mask &&
+          sent_words[key].delivered != sent_words[key].old_mask)
+        incomplete++;
+    end
+    if (incomplete > 0)
+      fail($sformatf("%0d words of links %0d and %0d did not reach every sector of one entry", incomplete, TABLE_LINK,
+                     ENABLE_LINK));
+  endtask
+
   // Random patterns, tables and frame_sync faults
   task automatic run_random();
     bit overlap [LINKS];
@@ -1930,6 +2396,7 @@ module stub_router_tb;
       "registers": run_registers();
       "tags": run_tags();
       "random": run_random();
+      "config_window": run_config_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
