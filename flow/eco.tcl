@@ -11,6 +11,13 @@ source $eco_dir/patch.tcl
 
 # Take out the fill and open global routing for changes
 remove_fillers
+
+# Note each start cell's master and place, to count the change at the end
+set start_file [open $eco_dir/start_cells.txt w]
+foreach inst [$block getInsts] {
+  puts $start_file [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
+}
+close $start_file
 global_route -start_incremental
 
 # Note each net's pins, to find the nets that the change reconnects
@@ -374,6 +381,41 @@ detailed_route -output_drc $eco_dir/drc.rpt \
   -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 check_antennas -report_file $eco_dir/antenna.rpt
 
+# Count the change against its budget, fill left out
+# The change may add, remove, resize or move at most 1% of the routed base's
+# 129,550 placed cells, as the revision's sign-off goal holds.
+set eco_cell_budget 1295
+# The layout is saved either way, so that a layout over budget can be read.
+set start_masters [dict create]
+foreach line [split [read [set start_file [open $eco_dir/start_cells.txt r]]] "\n"] {
+  if {[llength $line] == 3} {
+    dict set start_masters [lindex $line 0] [lrange $line 1 2]
+  }
+}
+close $start_file
+set added 0
+set resized 0
+set moved 0
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $start_masters $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $start_masters $name] master location
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {$location ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed [llength [lmap name [dict keys $start_masters] {expr {[dict exists $present $name] ? [continue] : $name}}]]
+set changed [expr {$added + $removed + $resized + $moved}]
+puts "eco: $added cells added, $removed removed, $resized resized, $moved moved: $changed of $eco_cell_budget allowed"
+
 # Fill the rows and write the views
 filler_placement $FILL_CELLS
 global_connect
@@ -440,3 +482,9 @@ puts [format "eco: base data nets, %d: transition 99th percentile %.3f ns, 99.9t
   [lindex $base_slews [expr {int($count * 0.99)}]] [lindex $base_slews [expr {int($count * 0.999)}]] [lindex $base_slews end]]
 puts [format "eco: changed nets, %d: worst transitions %s" [llength $changed_slews] \
   [join [lmap entry [lrange $changed_slews 0 4] {format "%.3f ns (%s)" {*}$entry}] ", "]]
+
+# Stop when the change is over its budget
+if {$changed > $eco_cell_budget} {
+  puts "eco: the change of $changed cells is over the budget of $eco_cell_budget"
+  exit 1
+}
