@@ -323,3 +323,123 @@ testbench.
        needs the bank open.
      - Reworded.
      - ``threshold_resets``
+
+Configuration-write window and the revision's layout stage
+-----------------------------------------------------------
+
+The testbench's window checks and the revision's layout stage, which sizes
+and places the new gates, were reviewed once by a reviewer who had no part
+in them and was given the requirements, the specification, the interface,
+the Fill-threshold revision document and the change. W1 to W11 are its
+findings. The reviewer built the base testbench and ran ``config_window``
+(pass), and built a scratch revision for W1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - major
+     - A revision that reads the threshold through one more register passed
+       ``config_window`` and ``threshold_write``. No access wrote the cap and
+       the threshold together while an outer head met the level.
+     - A new frame of the revision's ``config_window`` fills a bank to about
+       108 with outer and inner heads, then writes threshold 3 and cap 16 in
+       one access, and the last kept stub must be of an inner layer. The
+       model copies now split a SECTOR_CONTROL write at ``cfg_clk`` edges
+       only. A scratch revision with the threshold one register late failed.
+     - ``config_window`` (revision)
+   * - W2
+     - major
+     - Two writes whose windows overlap made the testbench's own checks fail
+       on a correct design ("meets two configuration writes"), and offered
+       only one old outcome.
+     - The own checks offer every combination of up to three open writes,
+       taken in order. Two frames write a table entry and the same link's
+       enable back to back. In this design a write is accepted only after
+       ``axi_bvalid`` falls, so the two windows never overlap, and the path
+       for overlapping windows has not run with overlap.
+     - ``config_window`` (back-to-back frames)
+   * - W3
+     - minor
+     - A cap write while two banks are open (frame positions 0 to 10) was
+       never tested, so a design that applies a new cap to the newest bank
+       alone would pass.
+     - Two frames write cap 16 while the older bank is open (windows at
+       frame positions 2 to 8 and 4 to 10), with no cutoff drop allowed. A
+       scratch design that applies the cap to the newest bank alone failed
+       in the second frame only, because the first window ends before the
+       bank changes.
+     - ``config_window`` (cap with two banks open)
+   * - W4
+     - minor
+     - A word whose lookup cycle is the window's first was recorded without
+       the window, so a design that takes a write at the handshake edge
+       would fail the own checks while the model copies allow it.
+     - Words are recorded after the cycle's handshake is tracked. A scratch
+       design that takes a table write at the handshake edge passed, and
+       one that takes it an edge before the handshake failed.
+     - ``config_window``
+   * - W5
+     - minor
+     - The interface text does not say where a stub meets a change. The
+       testbench takes the link input's lookup cycle for tables and enables
+       and the cycle before a grant for the cap, as the specification
+       does, and a design that reads the table at the pins and updates it
+       at the latest edge would fail it.
+     - None. The testbench follows the specification, which is the more
+       exact text; the interface is unchanged.
+     - ``config_window``
+   * - W6
+     - note
+     - ``config_window`` always writes with all strobes, writes no enable
+       bit but link 4's, and writes nothing during a core reset.
+     - None. Byte lanes are checked by register read-back in ``registers``,
+       and resets with writes in ``core_reset`` and ``cfg_reset``.
+     - ``registers``, ``core_reset``
+   * - W7
+     - major
+     - Nothing in the layout stage bounded the change: its repairs have no
+       cap on buffers, and 29 cells of the budget were left.
+     - The stage now counts cells added, removed, resized and moved against
+       the start layout, fill left out, and stops above 1,295. It counted
+       1,266, as sign-off does, and stopped on a budget of 1,200.
+     - ``make eco`` (``flow/eco.tcl``)
+   * - W8
+     - minor
+     - Setup repair runs on placement estimates with the route margin, so
+       it aims past the base's margin and spends cells, and base paths are
+       timed on estimates.
+     - None in this release. The routed result is measured by sign-off
+       instead (+0.325 ns in a trial, and run r009 in the release).
+     - Run r009
+   * - W9
+     - minor
+     - A gate whose nets all have more than 16 other pins keeps its hint,
+       and a centre can land on an SRAM, where legalization moves it up to
+       its displacement limit.
+     - None in this release. Legalization with every start cell locked
+       passed, and so did sign-off's placement check. The gates that the
+       centring skips are not listed.
+     - ``make eco`` log
+   * - W10
+     - minor
+     - Reconnected nets include the clock leaf and scan nets of the new
+       registers, which repairs could buffer.
+     - None needed in this release. Sign-off's frozen check found the clock
+       tree unchanged, and the scan shift of the revision passes.
+     - ``frozen`` (clock_tree), ``make scan-shift-eco``
+   * - W11
+     - minor
+     - The transition report only prints, reads the driver pin and not the
+       far loads, drops nets whose driver it can't find, and measures the
+       base after the change.
+     - None. Sign-off's slew check judges every pin. The report is a
+       comparison for the record, not a check.
+     - ``electrical`` (max slew)
+

@@ -221,16 +221,19 @@ module stub_router_tb;
   int release_cycle = -1;
   logic [7:0] release_frame = 8'd0;
 
-  // Words sent, by frame, position and link
-  // The sectors of the entry that the word met, and of the entry before a
-  // write whose window it met (the same sectors for any other word)
+  // Words sent, by frame, position and link. A word looked up inside the
+  // windows of open writes keeps the sectors of every value that it may
+  // have met, the last with all of those writes taken.
+  localparam int OPTION_LIMIT = 4;
   typedef struct packed {
-    logic [7:0] mask;
-    logic [7:0] old_mask;
+    logic [OPTION_LIMIT-1:0][7:0] masks;
+    logic [2:0] option_count;
     logic [7:0] delivered;
     logic [27:0] word;
   } sent_word_t;
   sent_word_t sent_words [int];
+  int pin_links [$];
+  logic [31:0] pin_words [$];
   logic [3:0] chosen_module [LINKS];
   logic [31:0] traffic_random_state = 32'h1234_5678;
   logic [31:0] test_random_state = 32'h8765_4321;
@@ -251,13 +254,14 @@ module stub_router_tb;
     logic [7:0] mask;
   } word_outcome_t;
 
-  // Words that met a write in its window, counted once the write's cycle is known
+  // Words that met writes in their windows, counted once the writes' steps
+  // are known. Outcome j holds for a candidate that took the first j writes.
   typedef struct {
-    int write_number;
+    int write_total;
+    int write_numbers [OPTION_LIMIT-1];
     int read_step;
     int link;
-    word_outcome_t old_outcome;
-    word_outcome_t new_outcome;
+    word_outcome_t outcomes [OPTION_LIMIT];
   } deferred_word_t;
   deferred_word_t deferred_words [$];
   int offered [int];
@@ -541,55 +545,99 @@ module stub_router_tb;
     if (outcome.copies == 2'd2) two_copies[link]++;
   endfunction
 
-  // Outcome of a word under the values before an open write
-  function automatic word_outcome_t outcome_before(input config_write_t write, input int link, input logic [3:0] module_index);
-    logic [11:0] word_address;
-    bit enabled;
-    logic [7:0] entry;
-    word_address = {write.address[11:2], 2'b00};
-    enabled = enable_mirror[link];
-    entry = table_mirror[link][module_index];
-    if (word_address == LINK_ENABLE_ADDRESS) enabled = write.old_enable[link];
-    if (word_address == table_address(link, int'(module_index))) entry = write.old_entry;
-    return word_outcome(enabled, entry);
+  // Sectors of a sent word
+  function automatic bit option_routes(input sent_word_t sent, input int sector);
+    for (int k = 0; k < int'(sent.option_count); k++) begin
+      if (sent.masks[k][sector]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // True when one value that the word may have met routes it to every sector
+  // in delivered, or to exactly those sectors when exact is set
+  function automatic bit option_covers(input sent_word_t sent, input bit exact);
+    for (int k = 0; k < int'(sent.option_count); k++) begin
+      if (exact && sent.masks[k] == sent.delivered) return 1'b1;
+      if (!exact && (sent.delivered & ~sent.masks[k]) == 8'h00) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // Record one valid link word at the pins. The link input reads the enable
-  // and the table entry in the next cycle, the model's step of that cycle.
+  // and the table entry in the next cycle, the model's step of that cycle,
+  // so this runs after the writes of the cycle are tracked.
   function automatic void record_word(input int link, input logic [31:0] word);
-    word_outcome_t old_outcome;
-    word_outcome_t new_outcome;
-    word_outcome_t option;
-    int write_number;
+    word_outcome_t outcomes [$];
+    logic [7:0] masks [$];
+    int numbers [$];
+    int first_taken;
+    int last_taken;
     int read_step;
     int key;
+    bit enabled;
+    logic [7:0] entry;
+    bit single;
+    sent_word_t sent;
+    deferred_word_t deferred;
     if (!core_live) return;
-    new_outcome = word_outcome(enable_mirror[link], table_mirror[link][word[27:24]]);
-    old_outcome = new_outcome;
-    write_number = -1;
     read_step = cycle + 1;
 
-    // A word read inside a write's window may meet the old or the new value
+    // Open writes are in order. Those whose window ended by the lookup are
+    // taken, then come those still in their window, and those that start
+    // later are not taken yet.
+    first_taken = 0;
+    last_taken = 0;
     foreach (open_writes[i]) begin
-      if (read_step < open_writes[i].first_step) continue;
-      if (open_writes[i].last_step >= 0 && read_step >= open_writes[i].last_step) continue;
-      option = outcome_before(open_writes[i], link, word[27:24]);
-      if (option == new_outcome) continue;
-      if (write_number >= 0) fail($sformatf("link %0d word meets two configuration writes in their windows", link));
-      write_number = open_writes[i].number;
-      old_outcome = option;
+      if (read_step >= open_writes[i].first_step) last_taken = i + 1;
+      if (open_writes[i].last_step >= 0 && read_step >= open_writes[i].last_step) first_taken = i + 1;
     end
-    if (!old_outcome.counted && !new_outcome.counted) return;
-    if (write_number < 0) add_outcome(link, new_outcome, sent_valid, outframe_words, unmapped_words, single_words, double_words);
-    else deferred_words.push_back('{write_number, read_step, link, old_outcome, new_outcome});
+    if (last_taken - first_taken >= OPTION_LIMIT) begin
+      fail($sformatf("link %0d word meets %0d configuration writes in their windows", link, last_taken - first_taken));
+      first_taken = last_taken - OPTION_LIMIT + 1;
+    end
+
+    // Undo the writes from the last, keeping the value after each number of
+    // writes taken that the lookup may have met
+    enabled = enable_mirror[link];
+    entry = table_mirror[link][word[27:24]];
+    for (int k = open_writes.size() - 1; k >= first_taken; k--) begin
+      if (k < last_taken) begin
+        outcomes.push_front(word_outcome(enabled, entry));
+        numbers.push_front(open_writes[k].number);
+      end
+      if (open_writes[k].address == LINK_ENABLE_ADDRESS) enabled = open_writes[k].old_enable[link];
+      if (open_writes[k].address == table_address(link, int'(word[27:24]))) entry = open_writes[k].old_entry;
+    end
+    outcomes.push_front(word_outcome(enabled, entry));
+    single = 1'b1;
+    foreach (outcomes[j]) begin
+      if (outcomes[j] != outcomes[0]) single = 1'b0;
+      masks.push_back(outcomes[j].mask);
+    end
+
+    if (single) begin
+      if (!outcomes[0].counted) return;
+      add_outcome(link, outcomes[0], sent_valid, outframe_words, unmapped_words, single_words, double_words);
+    end else begin
+      deferred.write_total = numbers.size();
+      foreach (numbers[j]) deferred.write_numbers[j] = numbers[j];
+      foreach (outcomes[j]) deferred.outcomes[j] = outcomes[j];
+      deferred.read_step = read_step;
+      deferred.link = link;
+      deferred_words.push_back(deferred);
+    end
     if (!in_frame) return;
 
     if (frame_position < VOTE_APPLY) early_words[int'(frame_id)] += 1;
     key = {11'd0, word[23:16], word[15:7], 4'(link)};
-    sent_words[key] = '{new_outcome.mask, old_outcome.mask, 8'h00, word[27:0]};
-    if (write_number >= 0) return;
+    sent = '0;
+    foreach (masks[k]) sent.masks[k] = masks[k];
+    sent.option_count = 3'(masks.size());
+    sent.word = word[27:0];
+    sent_words[key] = sent;
+    if (!single) return;
     for (int s = 0; s < SECTORS; s++) begin
-      if (new_outcome.mask[s]) offered[int'(frame_id) * SECTORS + s] += 1;
+      if (outcomes[0].mask[s]) offered[int'(frame_id) * SECTORS + s] += 1;
     end
   endfunction
 
@@ -650,7 +698,8 @@ module stub_router_tb;
           bad_tag_next[l] = 1'b0;
         end
         word = {tag, module_index, in_frame ? frame_id : 8'h00, in_frame ? 9'(frame_position) : 9'd0, 7'(cycle)};
-        record_word(l, word);
+        pin_links.push_back(l);
+        pin_words.push_back(word);
       end else begin
         word = traffic_random();
       end
@@ -723,16 +772,16 @@ module stub_router_tb;
     sent = sent_words[key];
     if (sent.word != word[27:0])
       fail($sformatf("sector %0d stub 0x%08h differs from the sent word 0x%07h", sector, word, sent.word));
-    if (!sent.mask[sector] && !sent.old_mask[sector])
+    if (!option_routes(sent, sector))
       fail($sformatf("sector %0d stub 0x%08h of link %0d is not routed to this sector", sector, word, link));
     if (sent.delivered[sector])
       fail($sformatf("sector %0d stub 0x%08h delivered twice", sector, word));
     if (word[23:16] != segment_frame[sector])
       fail($sformatf("sector %0d stub of frame %0d inside frame %0d", sector, word[23:16], segment_frame[sector]));
     sent.delivered[sector] = 1'b1;
-    if (sent.mask != sent.old_mask && (sent.delivered & ~sent.mask) != 8'h00 && (sent.delivered & ~sent.old_mask) != 8'h00)
-      fail($sformatf("stub 0x%08h of link %0d on sectors 0x%02h, which mixes the old entry's 0x%02h and the new one's 0x%02h",
-                     word, link, sent.delivered, sent.old_mask, sent.mask));
+    if (!option_covers(sent, 1'b0))
+      fail($sformatf("stub 0x%08h of link %0d on sectors 0x%02h, which mixes the sectors 0x%0h of its %0d possible entries",
+                     word, link, sent.delivered, sent.masks, sent.option_count));
     sent_words[key] = sent;
     if (!min_position_of.exists(int'(word[23:16])) || position < min_position_of[int'(word[23:16])])
       min_position_of[int'(word[23:16])] = position;
@@ -932,6 +981,9 @@ module stub_router_tb;
     logic [7:0] sof;
     model_candidate kept [$];
     track_config_writes();
+    foreach (pin_words[i]) record_word(pin_links[i], pin_words[i]);
+    pin_links.delete();
+    pin_words.delete();
     split_candidates();
     foreach (candidates[k]) begin
       candidates[k].model.step(core_rst_n, link_data, link_valid, frame_sync, data, valid, sof);
@@ -1341,7 +1393,8 @@ module stub_router_tb;
     longint overlap_low;
     longint overlap_high;
     bit exact;
-    bit taken;
+    int taken;
+    int number;
     string problems [$];
 
     received_words = sent_valid;
@@ -1350,10 +1403,14 @@ module stub_router_tb;
     one_copy = single_words;
     two_copies = double_words;
     foreach (deferred_words[i]) begin
-      taken = candidate.first_new_step.exists(deferred_words[i].write_number) &&
-              deferred_words[i].read_step >= candidate.first_new_step[deferred_words[i].write_number];
-      add_outcome(deferred_words[i].link, taken ? deferred_words[i].new_outcome : deferred_words[i].old_outcome, received_words,
-                  outside_words, unmapped_sent, one_copy, two_copies);
+      taken = 0;
+      for (int j = 0; j < deferred_words[i].write_total; j++) begin
+        number = deferred_words[i].write_numbers[j];
+        if (!candidate.first_new_step.exists(number) || deferred_words[i].read_step < candidate.first_new_step[number]) break;
+        taken = j + 1;
+      end
+      add_outcome(deferred_words[i].link, deferred_words[i].outcomes[taken], received_words, outside_words, unmapped_sent,
+                  one_copy, two_copies);
     end
 
     copies_low = 0;
@@ -1444,8 +1501,7 @@ module stub_router_tb;
     int missing;
     missing = 0;
     foreach (sent_words[key]) begin
-      if (sent_words[key].mask != sent_words[key].delivered && sent_words[key].old_mask != sent_words[key].delivered)
-        missing++;
+      if (!option_covers(sent_words[key], 1'b1)) missing++;
     end
     if (missing > 0) fail($sformatf("%0d routed words did not reach every sector of their entry", missing));
   endfunction
@@ -2195,7 +2251,11 @@ module stub_router_tb;
   localparam int TABLE_MODULE = 5;
   localparam int ENABLE_LINK = 4;
   localparam int CAP_LINK = 8;
+  localparam int CAP_SECTOR = 1;
   localparam int LOW_CAP = 16;
+  localparam int BACKLOG_LINK = 15;
+  localparam int BACKLOG_FIRST = 200;
+  localparam int BACKLOG_WRITE = 251;
 
   // Entries of the written module: every field of B differs from A, and the
   // invalid entry's sector, overlap and layer differ from A's
@@ -2209,8 +2269,10 @@ module stub_router_tb;
   // One frame: background into the sectors of the entries, then the stream
   // and the write
   task automatic window_frame(input string name, input int offset, input int stream_link, input logic [11:0] address,
-                              input logic [31:0] data);
+                              input logic [31:0] data, input string second_name = "",
+                              input logic [11:0] second_address = '0, input logic [31:0] second_data = '0);
     logic [31:0] count;
+    int first_write;
     wait_source_frame_start();
     set_rates(12, 14, 100);
     wait_source_position(BACKGROUND_LAST + 1);
@@ -2219,9 +2281,20 @@ module stub_router_tb;
     link_rate[stream_link] = 100;
     wait_source_position(WRITE_POSITION + 2 * offset);
     check_write(address, data, 4'hF, OKAY);
+    first_write = write_count - 1;
     window_names.push_back($sformatf("%s, offset %0d", name, offset));
-    window_writes.push_back(write_count - 1);
+    window_writes.push_back(first_write);
+
+    // Start a second write at once, so that its window overlaps the first one's
+    if (second_name != "") begin
+      check_write(second_address, second_data, 4'hF, OKAY);
+      window_names.push_back($sformatf("%s, offset %0d", second_name, offset));
+      window_writes.push_back(write_count - 1);
+    end
     wait_source_position(STREAM_LAST + offset);
+    if (second_name != "")
+      announce($sformatf("window of write %0d ends at step %0d, window of write %0d starts at step %0d", first_write,
+                         closed_writes[first_write].last_step, first_write + 1, closed_writes[first_write + 1].first_step));
     link_rate[stream_link] = 0;
 
     // Read the stream link's counters after each write, because the effects
@@ -2231,14 +2304,61 @@ module stub_router_tb;
     check_core_read(link_counter_address(stream_link, UNMAPPED), count);
   endtask
 
+  // Cap 16 written in the next frame's first cycles, while the backlog of two
+  // links still goes to the older bank. Whichever step of its window the
+  // design takes, the older bank must close in the next cycle, so its backlog
+  // becomes bank-full drops and none is left for its cutoff.
+  task automatic older_bank_frame(input int offset);
+    logic [31:0] cutoff_before;
+    logic [31:0] full_before;
+    logic [31:0] cutoff_after;
+    logic [31:0] full_after;
+    int frame_start;
+    int number;
+    wait_source_frame_start();
+    wait_source_position(BACKLOG_FIRST - 40);
+    check_core_read(sector_counter_address(CAP_SECTOR, CUTOFF_DROPS), cutoff_before);
+    check_core_read(sector_counter_address(CAP_SECTOR, FULL_DROPS), full_before);
+    wait_source_position(BACKLOG_FIRST);
+    link_rate[CAP_LINK] = 100;
+    link_rate[BACKLOG_LINK] = 100;
+    fork
+      begin
+        wait_source_frame_start();
+        link_rate[CAP_LINK] = 0;
+        link_rate[BACKLOG_LINK] = 0;
+        frame_start = cycle + 1;
+      end
+      begin
+        wait_source_position(BACKLOG_WRITE + offset);
+        check_write(SECTOR_CONTROL_ADDRESS, 32'(LOW_CAP), 4'b0001, OKAY);
+      end
+    join
+    number = write_count - 1;
+    window_names.push_back($sformatf("cap 16 with two banks open, offset %0d", offset));
+    window_writes.push_back(number);
+    wait_source_position(VOTE_APPLY);
+    check_core_read(sector_counter_address(CAP_SECTOR, CUTOFF_DROPS), cutoff_after);
+    check_core_read(sector_counter_address(CAP_SECTOR, FULL_DROPS), full_after);
+    announce($sformatf("cap 16 with two banks open: window at frame positions %0d to %0d, %0d bank-full and %0d cutoff drops on sector %0d",
+                       closed_writes[number].first_step - frame_start, closed_writes[number].last_step - frame_start,
+                       full_after - full_before, cutoff_after - cutoff_before, CAP_SECTOR));
+    if (cutoff_after != cutoff_before || full_after == full_before)
+      fail($sformatf("older bank of sector %0d not closed by cap 16: %0d cutoff and %0d bank-full drops", CAP_SECTOR,
+                     cutoff_after - cutoff_before, full_after - full_before));
+    check_write(SECTOR_CONTROL_ADDRESS, 32'(BANK_CAP), 4'b0001, OKAY);
+  endtask
+
   task automatic run_config_window();
     announce("writing link tables");
     write_table(TABLE_LINK, TABLE_MODULE, ENTRY_A);
     set_modules(TABLE_LINK, 1, TABLE_MODULE);
     write_table(ENABLE_LINK, 0, table_entry(1'b1, 4, 1'b0, 0));
     set_modules(ENABLE_LINK, 1);
-    write_table(CAP_LINK, 0, table_entry(1'b1, 1, 1'b0, 0));
+    write_table(CAP_LINK, 0, table_entry(1'b1, CAP_SECTOR, 1'b0, 0));
     set_modules(CAP_LINK, 1);
+    write_table(BACKLOG_LINK, 0, table_entry(1'b1, CAP_SECTOR, 1'b0, 0));
+    set_modules(BACKLOG_LINK, 1);
     write_table(12, 0, table_entry(1'b1, 2, 1'b0, 0));
     write_table(13, 0, table_entry(1'b1, 3, 1'b0, 0));
     write_table(14, 0, table_entry(1'b1, 5, 1'b0, 0));
@@ -2258,7 +2378,20 @@ module stub_router_tb;
       window_frame("link 4 enabled", offset, ENABLE_LINK, LINK_ENABLE_ADDRESS, 32'h0000_FFFF);
       window_frame("cap 16 below the fill", offset, CAP_LINK, SECTOR_CONTROL_ADDRESS, 32'(LOW_CAP));
       window_frame("cap 240 on a full bank", offset, CAP_LINK, SECTOR_CONTROL_ADDRESS, 32'(BANK_CAP));
+      window_frame("entry A to B", offset, TABLE_LINK, table_address(TABLE_LINK, TABLE_MODULE), {24'h0, ENTRY_B},
+                   "link 0 disabled", LINK_ENABLE_ADDRESS, 32'h0000_FFFE);
+      window_frame("link 0 enabled", offset, TABLE_LINK, LINK_ENABLE_ADDRESS, 32'h0000_FFFF,
+                   "entry B to A", table_address(TABLE_LINK, TABLE_MODULE), {24'h0, ENTRY_A});
     end
+
+    // Send one pulse a cycle late, so that the frames start in the other
+    // cfg_clk phase. Only then can a write taken at its response edge land
+    // after the older bank's flip with its whole window before the cutoff.
+    wait_source_frame_start();
+    announce("next pulse one cycle late");
+    wait_cycles(1);
+    source_end = 256;
+    for (int offset = 0; offset < WINDOW_OFFSETS; offset += 2) older_bank_frame(offset);
     wait_source_frame_start();
   endtask
 
@@ -2293,8 +2426,7 @@ module stub_router_tb;
     end
     incomplete = 0;
     foreach (sent_words[key]) begin
-      if ((key % LINKS == TABLE_LINK || key % LINKS == ENABLE_LINK) && sent_words[key].delivered != sent_words[key].mask &&
-          sent_words[key].delivered != sent_words[key].old_mask)
+      if ((key % LINKS == TABLE_LINK || key % LINKS == ENABLE_LINK) && !option_covers(sent_words[key], 1'b1))
         incomplete++;
     end
     if (incomplete > 0)
