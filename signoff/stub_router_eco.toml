@@ -12,8 +12,10 @@ gds = "build/eco/stub_router.gds"
 
 
 # Large IHP blocks leave out the deck's extra rules, as a release of over
-# 10,000 cells does; they run in a configuration of their own that differs
-# in this key only. Density is checked on the filled layout.
+# 10,000 cells does. They run outside make signoff, in a configuration of
+# their own that differs in this key only, because they take over an hour
+# and about 22 GB beside a whole run's 33 GB. Density is checked on the
+# filled layout.
 [decks]
 density = true
 extra_rules = false

@@ -9,7 +9,9 @@ gds = "build/final/stub_router.gds"
 
 
 # The deck's extra rules, which run on one core each and take over an hour
-# here; this configuration differs from the sign-off one in this key only
+# here; this configuration differs from the sign-off one in this key only.
+# Run it alone: it needs about 22 GB. No run has finished it on the current
+# layouts yet (see the README, section Closed and open).
 [decks]
 density = true
 extra_rules = true
