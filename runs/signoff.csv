@@ -17,17 +17,17 @@ stub_router,wire_length_um,9.68791e+06
 stub_router_eco,bench_header_latency_cycles,13
 stub_router_eco,bench_inner_share_pct,52
 stub_router_eco,bench_stubs_per_frame,1920
-stub_router_eco,cell_area_um2,2.76609e+06
+stub_router_eco,cell_area_um2,2.76701e+06
 stub_router_eco,core_area_um2,5.28355e+06
 stub_router_eco,die_area_um2,5.32302e+06
-stub_router_eco,eco_cells_changed,1247
+stub_router_eco,eco_cells_changed,1265
 stub_router_eco,excepted_endpoints,6694
 stub_router_eco,exceptions,6
-stub_router_eco,hold_slack_ns,0.035519
+stub_router_eco,hold_slack_ns,0.035134
 stub_router_eco,max_delays_ns,46.45
 stub_router_eco,period_ns,6.45
-stub_router_eco,power_mw,127.285
-stub_router_eco,setup_slack_ns,0.052397
+stub_router_eco,power_mw,127.245
+stub_router_eco,setup_slack_ns,0.325181
 stub_router_eco,synth_cells,104887
 stub_router_eco,timed_endpoints,121310
-stub_router_eco,wire_length_um,9.9821e+06
+stub_router_eco,wire_length_um,9.89581e+06
