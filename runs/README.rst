@@ -17,16 +17,19 @@ r004  ef0e5c1  4        placement      +0.32     0.00      not run    49,780    
 r005  fdfd219  4        sign-off       +0.499    0.00      +0.054     0             0    3,552,587
 r006  8f5133d  4        sign-off       +0.334    0.00      +0.035     0             0    2,759,766
 r007  8f5133d  4        sign-off       +0.052    0.00      +0.036     0             0    2,766,093
+r008  2237555  4        sign-off       +0.334    0.00      +0.035     0             0    2,759,766
+r009  2237555  4        sign-off       +0.325    0.00      +0.035     0             0    2,767,014
 ====  =======  =======  =============  ========  ========  =========  ============  ===  ============
 
 The synthesis slack of r001 is the synthesis tool's own estimate with ideal
 clocks and wires by fanout, at depth 4. Hold is not judged before the clock
 tree. Hold is the worst hold slack at the fast corner. The DRC count of r005 is
 the router's markers and the deck's (both zero). The area of r005 is the
-cell and macro area that sign-off reports, and that of r006 and r007 the
+cell and macro area that sign-off reports, and that of r006 to r009 the
 cell area alone (sign-off's ``cell_area_um2``). r006 is the base revision
 built and signed off from a clean checkout, and r007 the fill-threshold
-revision built on it in the same command.
+revision built on it in the same command. r008 and r009 are the same for release 1.1, whose DRC also runs the
+deck's density rules on the filled layouts.
 
 Records:
 
@@ -35,3 +38,4 @@ Records:
 * r005: `First full pass <r005_first_full_pass.rst>`_
 * r006: `Sign-off from a clean checkout <r006_clean_signoff.rst>`_
 * r007: `Fill-threshold revision <r007_fill_threshold_eco.rst>`_
+* r008 and r009: `Release 1.1 <r008_release_1_1.rst>`_

@@ -10,63 +10,80 @@ revision, and the fill-threshold revision, which reserves the last slots of
 each bank for stubs of the two innermost layers once a programmable fill
 level is reached.
 
-![Routed fill-threshold revision by unit: link inputs (orange, west), group switches (light blue), transport (green), sector merges (red-orange), SRAMs (dark grey, east) with their bank and formatter channels (pink); the cells that the revision added are black](runs/eco_r007.png)
+![Routed fill-threshold revision by unit: link inputs (orange, west), group switches (light blue), transport (green), sector merges (red-orange), SRAMs (dark grey, east) with their bank and formatter channels (pink); the cells that the revision added are black](runs/eco_r009.png)
 
-The picture is the routed fill-threshold revision of run r007, each tile
+The picture is the routed fill-threshold revision of run r009, each tile
 coloured by the unit whose registers it holds most, with the cells that the
-change added to the base layout of run r006 in black.
+change added to the base layout in black.
 
 ## Status
 
-Both revisions are signed off. One `make signoff SIGNOFF_FLAGS=--record` on
-a fresh clone of commit 8f5133d with an empty `build/` built both, and the
-sign-off command gave SIGNOFF PASS for each configuration
-(`signoff/stub_router.toml`, run r006, and `signoff/stub_router_eco.toml`,
-run r007). Every own check passed in the same command, on both revisions'
-netlists. The release runs (`signoff run ... --release`) on that build gave
-SIGNOFF PASS for the base revision (30 passed) and for the fill-threshold
-revision (31 passed). No item is open: `signoff/` has no pending list.
+Both revisions are signed off for release 1.1. One
+`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit 2237555 with
+an empty `build/` built both, and the sign-off command gave SIGNOFF PASS for
+each configuration (`signoff/stub_router.toml`, run r008, and
+`signoff/stub_router_eco.toml`, run r009), with the deck's density rules.
+Every own check and the views' read-back passed in the same command, which
+took 1 h 57 min. The release runs (`signoff run ... --release`) on that build
+gave SIGNOFF PASS for the base revision (30 passed) and for the
+fill-threshold revision (31 passed). `signoff/` has no pending list.
 
-| Target | Specification | Base revision (r006) | Fill-threshold revision (r007) |
+| Target | Specification | Base revision (r008) | Fill-threshold revision (r009) |
 |---|---|---|---|
-| core_clk, slow corner | 6.45 ns, 200 ps setup uncertainty, 5% OCV | +0.334 ns setup slack | +0.052 ns setup slack |
+| core_clk, slow corner | 6.45 ns, 200 ps setup uncertainty, 5% OCV | +0.334 ns setup slack | +0.325 ns setup slack |
 | cfg_clk | 12.9 ns, synchronous to core_clk | included in the slack above | included in the slack above |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.169 ns slow, +0.035 ns fast | +0.171 ns slow, +0.036 ns fast |
-| Scan shift | 25 MHz (40 ns), every chain | +26.91 ns setup, +0.035 ns hold; 32 chains shift | +26.82 ns setup, +0.036 ns hold; 32 chains shift |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.169 ns slow, +0.035 ns fast | +0.170 ns slow, +0.035 ns fast |
+| Scan shift | 25 MHz (40 ns), every chain | +26.91 ns setup, +0.035 ns hold; 32 chains shift | +26.90 ns setup, +0.035 ns hold; 32 chains shift |
 | Port budgets | 2.6, 3.2, 2.9 and 6.5 ns | met (sign-off `sdc` and `slack`) | met |
 | Throughput under full load | 1,920 stubs per frame | 1,920 | 1,920 with the field at 0; 1,890 with threshold 7 (`threshold_workload`) |
 | Header latency | 13 cycles at most | 13 in every run | 13 in every run |
 | Size | about 105,000 cells | 104,499 synthesized cells | 104,887 synthesized cells |
 | Outline | die 2,903.52 x 1,833.30 um | frozen at RTL freeze | same outline, pins and clock tree (sign-off `frozen`) |
-| Change after freeze | at most 1% of the 129,550 placed cells | not applicable | 1,247 cells changed: 959 added, 288 removed, none resized or moved |
+| Change after freeze | at most 1% of the 129,550 placed cells | not applicable | 1,265 cells changed: 977 added, 288 removed, none resized or moved |
 | Global-route overflow | 0 | 0 | 0 |
 | Pin-access DRC at macro pins | 0 | 0 router markers at SRAM pins | 0 router markers |
-| DRC and LVS | no marker, no waiver | pass | pass |
+| DRC and LVS | no marker, no waiver | pass, with the density rules; extra rules not read | pass, with the density rules; extra rules not read |
 | Static IR drop | 3% (2% the block's share) | 0.11% (1.32 mV) | 0.11% (1.33 mV) |
 | Equivalence | netlist equal to the RTL | proved | proved against the patched RTL |
 
-The figures come from the sign-off runs on commit 8f5133d; `runs/` has the
-table of runs and a record of each, with the worst paths by class.
+The figures come from the sign-off runs r008 and r009 on commit 2237555;
+`runs/` has the table of runs and a record of each, with the worst paths by
+class.
 
 ## Closed and open
 
 Closed: the outline is a locked goal; the placed netlist's four-state run
 passes because every scan chain ends on a flop with a reset; the one
-surviving mutant is argued equivalent in the testbench's notes; the route closes
-with no overflow after the scan change; the fill-threshold revision, its
-hand-off views and both revisions' sign-off.
+surviving mutant is argued equivalent in the testbench's notes; the route
+closes with no overflow after the scan change; the fill-threshold revision,
+its hand-off views and both revisions' sign-off. Since release 1.0 the
+layouts carry metal fill and pass the deck's density rules, stubs that meet
+a configuration write are checked against both values, the revision's new
+gates are placed and sized for timing (+0.325 ns against +0.052 ns), and the
+GDS views are held to their abstracts.
 
 Open, and listed here because no check fails on them:
 
-- DRC runs without the deck's extra rules, as the sign-off command does at a
-  release of over 10,000 cells, and without its density rules; the stricter
-  antenna deck was not run.
-- The reference model applies a configuration write one cycle after the AXI
-  write completes, while the design takes up to four, so the testbench keeps
-  traffic that depends on a write out of those cycles.
+- The deck's extra rules have not finished on either revision's final
+  layout. Their configurations (`signoff/stub_router_extra.toml` and
+  `signoff/stub_router_eco_extra.toml`) differ from the sign-off ones in
+  `extra_rules` alone. An extra-rules run holds about 22 GB beside a whole
+  run's 33 GB on this 47 GB machine, so it must run alone, outside
+  `make signoff`; on the base revision its latch-up parts finished with no
+  marker and the rest did not finish (run r008's record, section Extra
+  rules). The sign-off command leaves them out at a release of over 10,000
+  cells. The stricter antenna deck was not run.
+- Activ density is 35.8% against a minimum of 35%, with no Activ fill.
 - In the fill-threshold revision a removal takes its cycle's grant, so when
   outer-layer stubs crowd the grant the reserved slots fill slowly (see
   section Throughput of the Fill-threshold revision document).
+- Two configuration writes can't have overlapping windows in this design, so
+  the testbench's path for overlapping windows has not run with overlap.
+- The revision's bench used 35.5 s of its 40 s of processor time in the
+  release build, with a sign-off run beside it, and its `config_window`
+  run ends 400 cycles short of the watchdog.
+- The GDS merge writes time stamps, so two builds of the same layout differ
+  in those bytes alone.
 
 ## RTL freeze and the fill-threshold revision
 
@@ -110,7 +127,7 @@ runs are listed in `tools/README.rst`; their command lines are kept in
 | `make place` | floorplan, scan swap, power grid, placement, scan stitching |
 | `make route` | clock trees, timing and hold repair, global and detailed routing, antenna repair |
 | `make final` | fill, final netlist, constraints and parasitics at both corners |
-| `make gds` | the routed block merged with the cells' and SRAMs' layouts |
+| `make gds` | the routed block merged with the cells' and SRAMs' layouts, with metal fill |
 | `make eco` | the fill-threshold revision on the routed base, to its GDS |
 | `make views` | hand-off views of both revisions: GDS, netlist, LEF, Liberty, SPEF, SDC |
 | `make check-views` | reads every view back and holds each GDS to its abstract |
@@ -126,6 +143,7 @@ runs are listed in `tools/README.rst`; their command lines are kept in
 | `make eco-bench` | every run of the fill-threshold revision's testbench |
 | `make check-generated` | fails when a generated sign-off input is stale |
 | `make signoff` | both revisions, both whole sign-off runs, every own check and the views |
+| `signoff run signoff/stub_router_extra.toml --only drc --out build/signoff/extra` | the deck's extra rules on the base revision (`stub_router_eco_extra.toml` for the other) |
 | `make -k ci` | every CI step |
 
 The test command is `make -k ci`. It runs the model, the sign-off checks of
@@ -134,7 +152,8 @@ and reset checks, the base flow through routing with its floorplan, scan and
 layout checks and an early sign-off of the placed layout, the fill-threshold
 revision's layout stage and scan shift, and all equivalence proofs. The whole
 sign-off runs, the views and the revision's four-state runs are left to
-`make signoff`, which takes about 90 minutes. Every stage reruns only when
+`make signoff`, which took 1 h 34 min for runs r006 and r007 (commit 8f5133d)
+and 1 h 57 min for runs r008 and r009 (commit 2237555). Every stage reruns only when
 the content of its inputs changes. Make `build/` a link to a folder on a
 large disk before the first run.
 
@@ -146,3 +165,31 @@ which runs r006 and r007 built and signed off both revisions, and from which
 `make views` builds their hand-off views. The commits after it add the run
 records and documents, and time the revision's bench in processor time;
 none of them changes either revision's design or layout.
+
+## Release 1.1
+
+Release 1.1 is the design at commit 2237555, from which runs r008 and r009
+built and signed off both revisions with `make signoff` and the release
+runs. Release 1.0 stays buildable from commit 8f5133d. Since release 1.0:
+
+- The GDS merge fills Metal1 to TopMetal2 on the filler datatypes, and both
+  sign-off configurations check the deck's density rules (115 markers on
+  the release 1.0 layouts, none now). Their shared settings are in
+  `signoff/stub_router_common.toml`, and extra-rules configurations sit
+  beside them.
+- The testbench runs several model copies through each configuration
+  write's window and checks every stub against both values
+  (`config_window`); the model reads LINK_ENABLE and the cap in the cycles
+  that the design uses.
+- The fill-threshold revision's layout stage places its new gates between
+  their neighbours, sizes and buffers them for timing, and stops above the
+  change budget: setup slack +0.325 ns against +0.052 ns, 1,265 cells
+  changed against 1,247.
+- `make check-views` holds each revision's GDS to its abstract in KLayout.
+- The floorplan check runs on the router, CI installs the system packages
+  that it calls, and the tools' notes give the make include's defaults.
+
+The commits after 2237555 add tests from the review of the window checks,
+run records and documents; none of them changes either revision's design or
+layout.
+
