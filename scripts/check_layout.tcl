@@ -8,8 +8,8 @@ set failures 0
 
 # Read the keys that may fail
 set pending {}
-if {[file exists signoff/pending]} {
-  set file [open signoff/pending r]
+if {[file exists tb/pending]} {
+  set file [open tb/pending r]
   foreach line [split [read $file] \n] {
     if {[regexp {^\s*([^#\s]\S*)} $line -> key]} {
       lappend pending $key
@@ -19,7 +19,7 @@ if {[file exists signoff/pending]} {
 }
 
 # Print one result
-# A failing check whose key stands in signoff/pending is reported, not
+# A failing check whose key stands in tb/pending is reported, not
 # counted.
 proc result {key passed detail} {
   if {$passed} {
