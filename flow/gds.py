@@ -145,5 +145,15 @@ for rule in fill_rules:
     print(f"gds: {rule[0]} {fill.count()} fill pieces, {100 * fill.area() / die.area():.1f} % of the die, "
           f"in {time.time() - start:.0f} s")
 
-layout.write(gds_file)
+# Write the same bytes for the same layout, and no record over 0x8000 bytes
+# Without time stamps, two merges of one database give one checksum. A
+# polygon of at most 4,000 points needs an XY record of at most 32,012 bytes,
+# so a reader that takes record lengths as signed reads every record; longer
+# polygons are split, as the GDS format allows.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+save.gds2_max_vertex_count = 4000
+save.gds2_multi_xy_records = False
+layout.write(gds_file, save)
 print(f"gds: wrote {gds_file} with {len(list(top.each_child_cell()))} kinds of cell")
