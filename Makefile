@@ -14,7 +14,8 @@ DESIGN = stub_router
 SDC = constraints/stub_router.sdc
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
-GDS_MERGE = klayout -zz -r flow/gds.py
+STRAP_LANES = flow/strap_lanes.txt
+GDS_MERGE = klayout -zz -r flow/gds.py -rd lanes_file=$(STRAP_LANES)
 
 export PNR_THREADS SYNTH_NETLIST
 
@@ -29,7 +30,7 @@ place_inputs = $(BUILD)/scan_stitch/$(DESIGN).odb $(SDC) flow/place.tcl $(FLOW_C
 cts_inputs = $(BUILD)/place/$(DESIGN).odb $(SDC) flow/cts.tcl $(FLOW_COMMON)
 route_inputs = $(BUILD)/cts/$(DESIGN).odb $(SDC) flow/route.tcl $(FLOW_COMMON)
 final_inputs = $(BUILD)/route/$(DESIGN).odb $(SDC) flow/final.tcl $(FLOW_COMMON)
-gds_inputs = $(BUILD)/final/$(DESIGN).def flow/gds.py
+gds_inputs = $(BUILD)/final/$(DESIGN).def flow/gds.py $(STRAP_LANES)
 picture_inputs = $(BUILD)/place/$(DESIGN).def flow/picture.tcl flow/settings.tcl
 
 .PHONY: place cts route final gds picture final-picture check-floorplan check-layout layout-hash clean-layout
@@ -123,7 +124,7 @@ ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_BASE = $(BUILD)/final
 eco_inputs = $(ECO_NETLIST) $(ECO_BASE)/$(DESIGN).odb $(ECO_BASE)/$(DESIGN).v scripts/eco_patch.py \
   $(SDC) flow/eco.tcl $(FLOW_COMMON)
-eco_gds_inputs = $(ECO_DIR)/$(DESIGN).def flow/gds.py
+eco_gds_inputs = $(ECO_DIR)/$(DESIGN).def flow/gds.py $(STRAP_LANES)
 
 .PHONY: eco eco-source eco-synth eco-hash
 
@@ -252,7 +253,7 @@ eco_layout = $(BUILD)/eco
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
 VIEW_THREADS = 4
-view_inputs = $(SDC) flow/views.tcl $(FLOW_COMMON)
+view_inputs = $(SDC) flow/views.tcl $(FLOW_COMMON) $(STRAP_LANES)
 view_copies = $(DESIGN).gds $(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef)
 view_layout = $(DESIGN).odb $(view_copies)
 view_files = $(view_copies) $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
@@ -263,7 +264,8 @@ view_files = $(view_copies) $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DES
 # GDS read-back against the abstract, with the label layers from the kit's
 # stream layer map
 KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-GDS_VIEW_CHECK = python3 scripts/check_gds_view.py --layer-map $(KIT_LAYER_MAP) --macro $(DESIGN)
+GDS_VIEW_CHECK = python3 scripts/check_gds_view.py --layer-map $(KIT_LAYER_MAP) --macro $(DESIGN) \
+  --strap-lanes $(STRAP_LANES)
 
 views: $(addprefix views-,$(VIEW_REVISIONS))
 
@@ -337,19 +339,19 @@ endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_hash_rule,$(revision))))
 $(foreach revision,$(VIEW_REVISIONS),$(foreach file,$(view_copies),$(eval $(call view_copy_rule,$(revision),$(file)))))
-$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_session_rule,$(revision),$(DESIGN).lef,VIEWS_STEP=abstract,abstract)))
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_session_rule,$(revision),$(DESIGN).lef,VIEWS_STEP=abstract STRAP_LANES=$(STRAP_LANES),abstract)))
 $(foreach revision,$(VIEW_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_session_rule,$(revision),$(DESIGN)_$(corner).lib,VIEWS_STEP=model VIEWS_CORNER=$(corner) SIGNOFF_MODE=func,model_$(corner)))))
 $(foreach revision,$(VIEW_REVISIONS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_session_rule,$(revision),$(DESIGN)_$(mode).sdc,VIEWS_STEP=constraints SIGNOFF_MODE=$(mode),constraints_$(mode)))))
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_revision_rule,$(revision))))
 
 # Show that the GDS read-back fails on broken views
-# Each case breaks a copy of the base revision's abstract, or names a GDS
-# that is not there, and must fail on the item given with it. The target
+# Each case breaks a copy of the base revision's abstract or GDS, or names a
+# GDS that is not there, and must fail on the item given with it. The target
 # passes only when every case fails so.
 GDS_FAIL_VIEWS = $(BUILD)/views/base
 GDS_FAIL_DIR = $(BUILD)/views/gds_fails
 GDS_FAIL_PIN = frame_sync
-GDS_FAIL_CASES = pin_renamed size_changed pin_moved line_unread gds_missing
+GDS_FAIL_CASES = pin_renamed size_changed pin_moved line_unread gds_missing top_metal2_open lane_obstructed lane_shape long_record
 
 .PHONY: check-gds-view-fails
 check-gds-view-fails:
@@ -373,6 +375,16 @@ check-gds-view-fails:
 	       awk '1; $$1 == "PIN" { pin = $$2 } \
 	         pin == "$(GDS_FAIL_PIN)" && $$1 == "RECT" { print "        POLYGON 0 0 0 1 1 1 ;"; pin = "" }' $$lef > $$broken ;; \
 	     gds_missing) item=files; gds=$(GDS_FAIL_DIR)/absent.gds; cp $$lef $$broken ;; \
+	     top_metal2_open) item=topmetal2; \
+	       awk '$$1 == "OBS" { obs = 1 } obs && $$1 == "LAYER" { skip = ($$2 == "TopMetal2") } \
+	         obs && $$1 == "END" { skip = 0; obs = 0 } !skip' $$lef > $$broken ;; \
+	     lane_obstructed) item=topmetal2; \
+	       awk '$$1 == "SIZE" { height = $$4 } $$1 == "OBS" { obs = 1 } obs && $$1 == "LAYER" { layer = $$2 } \
+	         obs && layer == "TopMetal2" && $$1 == "RECT" && !done { $$3 = 0; $$5 = height; done = 1 } 1' $$lef > $$broken ;; \
+	     lane_shape|long_record) item=$$([ $$case = lane_shape ] && echo topmetal2 || echo records); \
+	       gds=$(GDS_FAIL_DIR)/$$case.gds; cp $$lef $$broken; \
+	       python3 scripts/break_gds.py --case $$case --gds $(GDS_FAIL_VIEWS)/$(DESIGN).gds --out $$gds \
+	         --strap-lanes $(STRAP_LANES) | sed "s/^/check-gds-view-fails: $$case /" ;; \
 	   esac; \
 	   diff $$lef $$broken | grep "^[<>]" | head -4 | sed "s/^/check-gds-view-fails: $$case /"; \
 	   start=$$(date +%s); \

@@ -128,9 +128,15 @@ cell in the block. The block takes 2% from the feed points to its cells, held by
 a goal of its sign-off configuration, and the chip grid must keep its own
 drop to the feed points within the remaining 1%.
 
-Over the block, Metal1 to Metal5 and TopMetal1 are the block's. Only
-TopMetal2 is free for the chip, apart from the block's fill between the strap
-lanes (see Hand-off views).
+Over the block, Metal1 to Metal5 and TopMetal1 are the block's. On
+TopMetal2 the chip has the strap lanes alone: lanes of 20 um, centred 50 um
+above the block's south edge and every 100 um from there (18 lanes, the last
+centred at 1,750 um), one for each ``VDD`` and ``VSS`` strap above. The rest of
+TopMetal2 carries the block's fill and is obstructed in the abstract (see
+Hand-off views). A strap in a lane keeps the TopMetal2 spacing to the
+obstruction on both sides, so it can be up to 20 um less twice that spacing
+wide. The lanes are given in ``flow/strap_lanes.txt``, which the GDS merge, the
+abstract and the GDS read-back all read.
 
 Hand-off views
 --------------
@@ -150,12 +156,13 @@ same revision.
 ==============================  ==========================================  ==============================================
 File                            Made from                                   Read back
 ==============================  ==========================================  ==============================================
-``stub_router.gds``             The revision's merged GDS, copied           GDSII header record, then read in KLayout
-                                                                            and held to the abstract
+``stub_router.gds``             The revision's merged GDS, copied           GDSII header and every record's length, then
+                                                                            read in KLayout and held to the abstract
 ``stub_router.v``               The routed netlist without fill cells,      Linked with the cells' and SRAM's LEF and
                                 copied                                      Liberty
-``stub_router.lef``             Abstract of the routed database             LEF reader, pins and obstructions counted by
-                                                                            edge and layer
+``stub_router.lef``             Abstract of the routed database, with the   LEF reader, pins and obstructions counted by
+                                top metals obstructed off the pins and      edge and layer; the GDS's top metals held to
+                                strap lanes                                 the obstructions and lanes
 ``stub_router_slow.lib``        Timing model, slow corner alone loaded,     Linked as a macro in a small top, one path
                                 with the slow parasitics                    into the block and one out of it timed
 ``stub_router_fast.lib``        Timing model, fast corner alone loaded,     As the slow model, at the fast corner
@@ -169,9 +176,13 @@ File                            Made from                                   Read
 The abstract gives the outline, the signal pins on the edges and layers
 listed under Pins and port timing, and one obstruction over the whole block
 on each layer from Metal1 to Metal5. ``VDD`` and ``VSS`` are pins made of the
-block's TopMetal1 straps. TopMetal1 carries no obstruction, so that the
-chip's vias can land anywhere on these pins, but it belongs to the block all
-the same, as stated under Power.
+block's TopMetal1 straps. TopMetal1 is obstructed everywhere but on these
+pins, so that the chip's vias land on them and the chip routes no TopMetal1
+over the block's fill. TopMetal2 is obstructed everywhere but in the strap
+lanes given under Power, because the GDS fills it between them. Release 1.1's
+abstracts obstructed neither top metal, so a chip router reading them could
+route TopMetal1 or TopMetal2 over the block and short to its fill; use the
+abstracts of release 1.2 or later.
 
 The GDS carries metal fill on every metal from Metal1 to TopMetal2, on the
 filler datatype (22) of each layer, so that the block meets the kit's density
@@ -179,10 +190,24 @@ rules on its own. The fill keeps 0.45 um from the block's own metal on Metal1
 to Metal5 and 3 um on the top metals, stays off the SRAMs on Metal1 to
 Metal4, and is not in the database, the DEF or the parasitics. It covers
 about 40% of TopMetal2, and leaves east-west lanes of 20 um free on
-TopMetal2 for the chip's supply straps described under Power. Where the chip
-routes anything else on TopMetal2 over the block, take the block's TopMetal2
-fill out by its datatype and fill the chip as a whole, because the abstract
-does not obstruct TopMetal2.
+TopMetal2 for the chip's supply straps described under Power. The fill stays
+on TopMetal2 because the kit's density rules want it there (without it,
+TopMetal2 broke both its global and its window minimum), and the block can't
+rely on the chip to fill over it; the abstract declares it by obstructing
+TopMetal2 outside the lanes.
+
+The merge writes the GDS without time stamps, so two merges of one routed
+database give the same bytes, and splits any polygon at 4,000 points, so that
+no record is longer than 0x8000 bytes and a reader that takes record lengths
+as signed reads every record. The merged layouts' longest record is 1,004
+bytes. The sign-off command's own copy of the layout (the file that its
+design-rule decks read) gives "record length larger than 0x8000" warnings:
+that copy flattens the SRAMs into the top cell and merges their shapes, and
+its long records are 16 Metal1 (8/0) polygons of 4,661 points in cell
+``stub_router``, one 413.74 x 6.71 um band across each SRAM, about 32 um in
+from its pin edge. Neither the block's GDS nor the kit's SRAM layout (longest
+record 284 bytes) has a record over 0x8000 bytes, so the hand-off GDS needs
+no change for them.
 
 The GDS has one top cell, ``stub_router``, with the die's lower left corner
 at the origin. Its extent is the abstract's outline, 2,903.52 um east and
@@ -201,29 +226,39 @@ Metal3     30/2        30/25   800 signal pins
 TopMetal1  126/2       126/25  one each for ``VDD`` and ``VSS``
 =========  ==========  ======  ================================
 
-The read-back (``scripts/check_gds_view.py``) fails unless the GDS has exactly
+The read-back (``scripts/check_gds_view.py``) fails unless every GDS record
+is 0x8000 bytes or shorter, the GDS has exactly
 one top cell, named as the abstract's macro, and its extent equals the
 outline to the database unit of 1 nm. No tolerance is allowed, because the
 abstract and the GDS are written on the same 1 nm grid from one database. It
 also fails on a pin without a label, on a label that names no pin of the
 abstract or lies off the pin's shapes of its metal, on a top cell without
-labels, and on a line of the abstract that it does not read. The labels
+labels, and on a line of the abstract that it does not read. It fails on a
+TopMetal1 shape that lies neither in the abstract's TopMetal1 obstruction nor
+on a supply pin, on a TopMetal2 shape outside the TopMetal2 obstruction or in
+a strap lane, and on an obstruction in a lane. The labels
 inside the cells and SRAMs are not read. The text layers are taken from the
 kit's stream layer map.
 
 ``make check-gds-view-fails`` shows that the read-back fails on broken
-inputs. It runs it on the base revision's GDS with copies of the abstract in
+inputs. It runs it on the base revision's GDS, or on a broken copy of it
+written by ``scripts/break_gds.py``, with copies of the abstract in
 ``build/views/gds_fails/``, and passes only when each case fails on its item:
 
-==================================================  ================
-Broken input                                        Item that fails
-==================================================  ================
-``frame_sync`` renamed ``frame_sync_in``            ``labels.names``
-Width 1 nm larger in SIZE                           ``bbox``
-Shape of ``frame_sync`` moved 1 um east             ``labels.names``
-``POLYGON`` line in the port of ``frame_sync``      ``lef``
-GDS missing                                         ``files``
-==================================================  ================
+=====================================================  ================
+Broken input                                           Item that fails
+=====================================================  ================
+``frame_sync`` renamed ``frame_sync_in``               ``labels.names``
+Width 1 nm larger in SIZE                              ``bbox``
+Shape of ``frame_sync`` moved 1 um east                ``labels.names``
+``POLYGON`` line in the port of ``frame_sync``         ``lef``
+GDS missing                                            ``files``
+TopMetal2 obstruction left out of the abstract         ``topmetal2``
+First TopMetal2 obstruction stretched over every lane  ``topmetal2``
+5 um TopMetal2 square in the second lane of the GDS    ``topmetal2``
+Polygon of 5,002 points in the GDS (40,028-byte        ``records``
+record)
+=====================================================  ================
 
 Each timing model is written in a session that loads only its own corner,
 because with both corners loaded the fast model takes the slow corner's

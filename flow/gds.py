@@ -73,10 +73,14 @@ fill_edge = 2.0
 fill_tile_um = 550.0
 
 # Leave lanes in the TopMetal2 fill for the chip's supply straps, which run
-# east-west every 100 um from 50 um above the south edge
-strap_first = 50.0
-strap_pitch = 100.0
-strap_lane = 20.0
+# east-west over the block; the lanes' first centre, pitch and width come
+# from the file that the abstract and its check read too
+with open(lanes_file) as file:
+    lanes = [line.split() for line in file if line.strip() and not line.lstrip().startswith("#")]
+if len(lanes) != 1 or len(lanes[0]) != 3:
+    print(f"gds: {lanes_file} must hold one line of three numbers")
+    sys.exit(1)
+strap_first, strap_pitch, strap_lane = (float(value) for value in lanes[0])
 
 # Keep the fill inside the die and off the SRAMs
 dbu = layout.dbu

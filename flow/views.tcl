@@ -44,6 +44,115 @@ if {$step eq "abstract"} {
   puts "views: left out $removed strap and via shapes on $TOP_SUPPLY_LAYER"
 
   write_abstract_lef -bloat_occupied_layers $views/$DESIGN_NAME.lef
+
+  # Obstruct the top metals where the GDS has fill
+  # The GDS merge fills TopMetal1 between the block's straps and TopMetal2
+  # between the chip's strap lanes, which the abstract written above leaves
+  # open, so a chip router reading it could route over the fill. TopMetal1 is
+  # obstructed everywhere but on the supply pins, where the chip's vias land,
+  # and TopMetal2 everywhere but in the lanes.
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  if {[$die xMin] != 0 || [$die yMin] != 0} {
+    error "views.tcl: the die does not start at 0 0, so the abstract's obstructions would be shifted"
+  }
+  set die_width [$die xMax]
+  set die_height [$die yMax]
+  set digits [expr {int(ceil(log10($dbu)))}]
+  proc views_um {value} {
+    return [format %.${::digits}f [expr {double($value) / $::dbu}]]
+  }
+  proc views_rect {x1 y1 x2 y2} {
+    return "     RECT  [views_um $x1] [views_um $y1] [views_um $x2] [views_um $y2] ;"
+  }
+
+  # TopMetal1: the die less the supply pins
+  # The die is cut into slabs at every pin's top and bottom edge, and each
+  # slab is obstructed between the pins that cross it.
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $TOP_SUPPLY_LAYER} {
+          lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "views.tcl: no pin on $TOP_SUPPLY_LAYER"
+  }
+  set pins [lsort -integer -index 0 $pins]
+  set edges [list 0 $die_height]
+  foreach pin $pins {
+    lappend edges [lindex $pins 0 1] [lindex $pin 1] [lindex $pin 3]
+  }
+  set edges [lsort -integer -unique $edges]
+  set top_metal1 {}
+  foreach slab_bottom [lrange $edges 0 end-1] slab_top [lrange $edges 1 end] {
+    set x 0
+    foreach pin $pins {
+      lassign $pin x1 y1 x2 y2
+      if {$y1 > $slab_bottom || $y2 < $slab_top} {
+        continue
+      }
+      if {$x1 > $x} {
+        lappend top_metal1 [views_rect $x $slab_bottom $x1 $slab_top]
+      }
+      set x [expr {max($x, $x2)}]
+    }
+    if {$x < $die_width} {
+      lappend top_metal1 [views_rect $x $slab_bottom $die_width $slab_top]
+    }
+  }
+
+  # TopMetal2: the die less the chip's strap lanes
+  set file [open $::env(STRAP_LANES) r]
+  set lanes {}
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      lappend lanes $line
+    }
+  }
+  close $file
+  if {[llength $lanes] != 1 || [llength [lindex $lanes 0]] != 3} {
+    error "views.tcl: $::env(STRAP_LANES) must hold one line of three numbers"
+  }
+  lassign [lindex $lanes 0] lane_first lane_pitch lane_width
+  set top_metal2 {}
+  set lane_count 0
+  set y 0
+  for {set centre [expr {round($lane_first * $dbu)}]} \
+      {$centre - round($lane_width * $dbu / 2) < $die_height} \
+      {incr centre [expr {round($lane_pitch * $dbu)}]} {
+    set lane_bottom [expr {max(0, $centre - round($lane_width * $dbu / 2))}]
+    set lane_top [expr {min($die_height, $centre + round($lane_width * $dbu / 2))}]
+    if {$lane_bottom > $y} {
+      lappend top_metal2 [views_rect 0 $y $die_width $lane_bottom]
+    }
+    set y $lane_top
+    incr lane_count
+  }
+  if {$y < $die_height} {
+    lappend top_metal2 [views_rect 0 $y $die_width $die_height]
+  }
+
+  # Add both layers to the end of the obstruction section
+  set file [open $views/$DESIGN_NAME.lef r]
+  set lines [split [read $file] \n]
+  close $file
+  set start [lsearch -exact $lines "  OBS"]
+  set end [lsearch -exact -start [expr {$start + 1}] $lines "  END"]
+  if {$start < 0 || $end < 0} {
+    error "views.tcl: no obstruction section in the written abstract"
+  }
+  set added [concat [list "    LAYER $TOP_SUPPLY_LAYER ;"] $top_metal1 [list "    LAYER TopMetal2 ;"] $top_metal2]
+  set lines [concat [lrange $lines 0 [expr {$end - 1}]] $added [lrange $lines $end end]]
+  set file [open $views/$DESIGN_NAME.lef w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  puts "views: obstructed $TOP_SUPPLY_LAYER off [llength $pins] supply pins in [llength $top_metal1] rectangles,\
+    TopMetal2 off $lane_count strap lanes in [llength $top_metal2] rectangles"
   puts "views: wrote $views/$DESIGN_NAME.lef"
 }
 

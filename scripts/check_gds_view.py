@@ -10,6 +10,8 @@ import klayout.db as db
 
 NAME = "check_gds_view"
 LISTED = 3
+RECORD_LIMIT = 0x8000
+TOP_METALS = ("TopMetal1", "TopMetal2")
 
 # LEF statements passed over in each section
 TOP_SKIPPED = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"}
@@ -67,7 +69,7 @@ def read_lef(path):
             if section == "top":
                 if keyword == "MACRO" and len(words) == 2:
                     macro = {"name": words[1], "size": None, "origin": None, "foreign": None, "pins": {},
-                             "obstructions": 0, "line": number}
+                             "obstructions": 0, "obstruction_shapes": [], "line": number}
                     lef["macros"].append(macro)
                     section = "macro"
                 elif keyword == "UNITS" and len(words) == 1:
@@ -123,6 +125,7 @@ def read_lef(path):
                         pin["shapes"].append((layer, values))
                     else:
                         macro["obstructions"] += 1
+                        macro["obstruction_shapes"].append((layer, values))
                 elif keyword == "CLASS" and closed and section == "port":
                     pass
                 elif keyword == "END" and len(words) == 1:
@@ -143,13 +146,49 @@ def read_lef(path):
 
 
 def read_layer_map(path):
-    text_layers = {}
+    text_layers, layer_numbers = {}, {}
     with open(path) as file:
         for line in file:
             words = line.split()
             if len(words) == 4 and words[0] == "NAME" and words[1].endswith("/PIN"):
                 text_layers[words[1][:-len("/PIN")]] = (int(words[2]), int(words[3]))
-    return text_layers
+            elif len(words) == 4 and words[0] != "NAME" and words[2].isdigit():
+                layer_numbers.setdefault(words[0], set()).add(int(words[2]))
+    return text_layers, layer_numbers
+
+
+def read_lanes(path):
+    """Return the strap lanes' first centre, pitch and width in um"""
+    with open(path) as file:
+        lines = [line.split() for line in file if line.strip() and not line.lstrip().startswith("#")]
+    if len(lines) != 1 or len(lines[0]) != 3:
+        raise ValueError(f"{path} must hold one line of three numbers")
+    first, pitch, width = (Decimal(value) for value in lines[0])
+    if pitch <= 0 or width <= 0 or width >= pitch:
+        raise ValueError(f"{path}: lanes of {width} um every {pitch} um can't be")
+    return first, pitch, width
+
+
+def read_records(path):
+    """Return the number of GDS records, the longest and those over the limit"""
+    with open(path, "rb") as file:
+        data = file.read()
+    position, count, longest, over = 0, 0, 0, []
+    while position + 4 <= len(data):
+        length = (data[position] << 8) | data[position + 1]
+        kind = data[position + 2]
+        if length < 4:
+            raise ValueError(f"record of {length} bytes at byte {position}")
+        count += 1
+        longest = max(longest, length)
+        if length > RECORD_LIMIT:
+            over.append(position)
+        position += length
+        if kind == 0x04:
+            break
+    else:
+        raise ValueError(f"no end of library record in {len(data)} bytes")
+    return count, longest, over
 
 
 def main():
@@ -158,14 +197,17 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--layer-map", required=True, help="the kit's stream layer map")
     parser.add_argument("--macro", help="macro name that the LEF must give")
+    parser.add_argument("--strap-lanes", required=True, help="the chip's TopMetal2 strap lanes: first centre, pitch, width")
     arguments = parser.parse_args()
     start = time.time()
-    items = ["lef", "layers", "gds", "top", "bbox", "labels.signal", "labels.supply", "labels.names"]
+    items = ["lef", "layers", "records", "gds", "top", "bbox", "labels.signal", "labels.supply", "labels.names",
+             "topmetal1", "topmetal2"]
 
     # Check that the inputs are there
-    missing = [path for path in (arguments.gds, arguments.lef, arguments.layer_map)
+    missing = [path for path in (arguments.gds, arguments.lef, arguments.layer_map, arguments.strap_lanes)
                if not os.path.isfile(path) or os.path.getsize(path) == 0]
-    result("files", not missing, f"GDS {arguments.gds}, LEF {arguments.lef}, layer map {arguments.layer_map}"
+    result("files", not missing, f"GDS {arguments.gds}, LEF {arguments.lef}, layer map {arguments.layer_map}, "
+           f"strap lanes {arguments.strap_lanes}"
            + (f", missing or empty: {', '.join(missing)}" if missing else ""))
     if missing:
         not_run(items, "an input is missing")
@@ -212,17 +254,30 @@ def main():
            f"{macro['obstructions']} obstructions, {lef['units'] or 'no'} database units per um, {lef['lines']} lines")
 
     # Find the text layer of every pin layer
-    text_layers = read_layer_map(arguments.layer_map)
+    text_layers, layer_numbers = read_layer_map(arguments.layer_map)
     pin_layers = sorted({layer for pin in pins.values() for layer, _ in pin["shapes"]})
     unmapped = [layer for layer in pin_layers if layer not in text_layers]
+    unmapped += [layer for layer in TOP_METALS if len(layer_numbers.get(layer, ())) != 1]
     result("layers", not unmapped and bool(pin_layers),
            ", ".join(f"{layer} text on {'/'.join(map(str, text_layers[layer]))}"
                      for layer in pin_layers if layer in text_layers)
            + (f", no text layer in the map for {', '.join(unmapped)}" if unmapped else ""))
     if unmapped:
-        not_run(items[2:], "a pin layer has no text layer")
+        not_run(items[2:], "a pin layer has no text layer, or a top metal no single layer number")
         finish(arguments.gds)
     metal_of = {text_layers[layer]: layer for layer in text_layers}
+
+    # Check every record's length
+    # A record's length is a 16-bit count, which some readers take as signed,
+    # so no record may be longer than 0x8000 bytes.
+    reading = time.time()
+    try:
+        count, longest, over = read_records(arguments.gds)
+        result("records", not over, f"{count} records, the longest {longest} bytes, "
+               f"{len(over)} over {RECORD_LIMIT} bytes" + (f", the first at byte {over[0]}" if over else "")
+               + f", read in {time.time() - reading:.1f} s")
+    except ValueError as error:
+        result("records", False, f"{arguments.gds} can't be read record by record ({error})")
 
     # Read the layout
     progress(f"reading {arguments.gds}")
@@ -232,7 +287,7 @@ def main():
         layout.read(arguments.gds)
     except Exception as error:
         result("gds", False, f"{arguments.gds} can't be read ({error})")
-        not_run(items[3:], "the GDS can't be read")
+        not_run(items[4:], "the GDS can't be read")
         finish(arguments.gds)
     units = round(1 / layout.dbu)
     result("gds", True, f"{layout.cells()} cells, {len(layout.layer_indexes())} layers, "
@@ -252,8 +307,13 @@ def main():
         origin_x, origin_y = (to_units(value) for value in origin)
         for pin in pins.values():
             pin["boxes"] = [(layer, db.Box(*(to_units(value) for value in values))) for layer, values in pin["shapes"]]
+        obstructions = {layer: db.Region() for layer in TOP_METALS}
+        for layer, values in macro["obstruction_shapes"]:
+            if layer in obstructions:
+                obstructions[layer].insert(db.Box(*(to_units(value) for value in values)))
+        lane_first, lane_pitch, lane_width = (to_units(value) for value in read_lanes(arguments.strap_lanes))
     except (ValueError, InvalidOperation) as error:
-        not_run(items[3:], f"LEF value {error} is not a multiple of the database unit")
+        not_run(items[4:], f"LEF or lane value {error} is not a multiple of the database unit, or can't be read")
         finish(arguments.gds)
 
     # Check the top cell
@@ -262,7 +322,7 @@ def main():
     result("top", names == [macro["name"]], f"top cells {', '.join(names) or 'none'}, LEF macro {macro['name']}")
     top = next((cell for cell in tops if cell.name == macro["name"]), None)
     if top is None:
-        not_run(items[4:], f"no top cell {macro['name']}")
+        not_run(items[5:], f"no top cell {macro['name']}")
         finish(arguments.gds)
 
     # Check the extent against the LEF outline
@@ -327,6 +387,46 @@ def main():
     result("labels.names", bool(labels) and not unknown and not misplaced,
            f"{len(labels)} labels in cell {top.name}, {len(unknown)} for a name the LEF lacks, {len(misplaced)} off their pin"
            + (f": {listed(unknown + misplaced)}" if unknown or misplaced else ""))
+
+    # Hold the top metals to the abstract
+    # Both carry fill that the chip must not route over. Every TopMetal1
+    # shape lies in the abstract's TopMetal1 obstruction or on a supply pin;
+    # every TopMetal2 shape lies in the TopMetal2 obstruction, and no shape
+    # or obstruction enters a strap lane, so the chip's straps find each
+    # lane free.
+    drawn = {}
+    for layer in TOP_METALS:
+        number = next(iter(layer_numbers[layer]))
+        region = db.Region()
+        for index in layout.layer_indexes():
+            if layout.get_info(index).layer == number:
+                region.insert(top.begin_shapes_rec(index))
+        drawn[layer] = region.merged()
+    open_metal1 = db.Region(outline) - obstructions["TopMetal1"]
+    pin_metal1 = db.Region([box for pin in pins.values() for layer, box in pin["boxes"] if layer == "TopMetal1"])
+    stray = (drawn["TopMetal1"] & open_metal1) - pin_metal1
+    result("topmetal1", obstructions["TopMetal1"].count() > 0 and stray.is_empty(),
+           f"{drawn['TopMetal1'].count()} merged shapes, {obstructions['TopMetal1'].count()} obstructions, "
+           f"{pin_metal1.count()} pin shapes; {stray.count()} pieces off both"
+           + (f", the first at {stray.bbox().to_dtype(layout.dbu)}" if not stray.is_empty() else ""))
+
+    lanes = db.Region()
+    centre = lane_first
+    while centre - lane_width // 2 < outline.top:
+        lanes.insert(db.Box(outline.left, max(outline.bottom, centre - lane_width // 2),
+                            outline.right, min(outline.top, centre + lane_width // 2)))
+        centre += lane_pitch
+    outside = drawn["TopMetal2"] - obstructions["TopMetal2"]
+    in_lanes = drawn["TopMetal2"] & lanes
+    blocked = obstructions["TopMetal2"] & lanes
+    result("topmetal2", lanes.count() > 0 and obstructions["TopMetal2"].count() > 0 and outside.is_empty()
+           and in_lanes.is_empty() and blocked.is_empty(),
+           f"{drawn['TopMetal2'].count()} merged shapes, {obstructions['TopMetal2'].count()} obstructions, "
+           f"{lanes.count()} strap lanes; {outside.count()} pieces outside the obstruction, "
+           f"{in_lanes.count()} in a lane, {blocked.count()} obstructed pieces of a lane"
+           + "".join(f", the first {what} at {region.bbox().to_dtype(layout.dbu)}"
+                     for what, region in (("outside", outside), ("in a lane", in_lanes), ("obstructed", blocked))
+                     if not region.is_empty()))
 
     progress(f"done in {time.time() - start:.1f} s")
     finish(arguments.gds)

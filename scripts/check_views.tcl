@@ -119,28 +119,32 @@ if {$part eq "block"} {
     ([join [lmap {name layers} $supplies {string cat "$name: [join [lmap {layer count} $layers {string cat "$count shapes on $layer"}]]"}] {, }])"
 
   # Count the obstructions by layer
-  # Signal layers up to the top routing layer must be obstructed, and no
-  # layer above it.
+  # Signal layers up to the top routing layer must be obstructed. Above it,
+  # TopMetal1 and TopMetal2 carry the GDS's fill and must be obstructed too
+  # (the GDS read-back holds their extent to the fill and the strap lanes);
+  # no other layer may be.
   set top_level [[[ord::get_db_tech] findLayer $MAX_ROUTING_LAYER] getRoutingLevel]
+  set filled_above {TopMetal1 TopMetal2}
   set obstructions {}
   set above {}
   foreach box [$master getObstructions] {
     set layer [$box getTechLayer]
     dict incr obstructions [$layer getName]
-    if {[$layer getRoutingLevel] > $top_level} {
+    if {[$layer getRoutingLevel] > $top_level && [$layer getName] ni $filled_above} {
       lappend above [$layer getName]
     }
   }
   set below {}
   foreach layer [[ord::get_db_tech] getLayers] {
     set level [$layer getRoutingLevel]
-    if {$level >= 1 && $level <= $top_level && ![dict exists $obstructions [$layer getName]]} {
+    if {(($level >= 1 && $level <= $top_level) || [$layer getName] in $filled_above)
+        && ![dict exists $obstructions [$layer getName]]} {
       lappend below [$layer getName]
     }
   }
   result lef.obstructions [expr {![llength $above] && ![llength $below]}] \
     "[join [lmap {layer count} $obstructions {string cat "$count on $layer"}] {, }][expr {
-      [llength $above] ? ", above $MAX_ROUTING_LAYER on [join [lsort -unique $above] {, }]" : ""}][expr {
+      [llength $above] ? ", above $MAX_ROUTING_LAYER on [join [lsort -unique $above] {, }] beside the filled top metals" : ""}][expr {
       [llength $below] ? ", none on [join $below {, }]" : ""}]"
 
   # Read the timing models
