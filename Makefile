@@ -12,12 +12,17 @@ include tools/tools.mk
 BUILD = build
 DESIGN = stub_router
 SDC = constraints/stub_router.sdc
+
+# Periods of mode func in ns, which synthesis and the layout stages hand to
+# the constraints
+CORE_PERIOD = 6.45
+CFG_PERIOD = 12.9
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 STRAP_LANES = flow/strap_lanes.txt
 GDS_MERGE = klayout -zz -r flow/gds.py -rd lanes_file=$(STRAP_LANES)
 
-export PNR_THREADS SYNTH_NETLIST
+export PNR_THREADS SYNTH_NETLIST CORE_PERIOD CFG_PERIOD
 
 # Layout stages in order, each with the files it reads
 LAYOUT_STAGES = floorplan scan_swap pdn global_place scan_stitch place cts route final
@@ -51,11 +56,12 @@ final-picture: $(BUILD)/final/$(DESIGN).png
 
 # Hash each stage's inputs
 # The hash file is rewritten only when the content of an input changes, so
-# a stage reruns after a real change and never for a touched file.
+# a stage reruns after a real change and never for a touched file. A stage
+# that reads the constraints hashes the periods too.
 define hash_rule
 $(BUILD)/$(1)/inputs.sha256: $$($(1)_inputs) layout-hash
 	@mkdir -p $$(@D)
-	@sha256sum $$($(1)_inputs) > $$@.new
+	@{ $(if $(filter $(SDC),$($(1)_inputs)),echo "periods $(CORE_PERIOD) $(CFG_PERIOD)";) sha256sum $$($(1)_inputs); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 $(foreach stage,$(LAYOUT_STAGES) gds picture,$(eval $(call hash_rule,$(stage))))

@@ -16,13 +16,33 @@ if {$sdc_mode ni {func shift}} {
 puts "stub_router.sdc: mode $sdc_mode"
 
 # Clock periods
+# Each speed grade gives its func periods in ns as CORE_PERIOD and CFG_PERIOD,
+# Tcl or environment variables like the mode. cfg_clk is core_clk divided by
+# two in the chip, so any other pair is refused.
 if {$sdc_mode eq "func"} {
-  set core_period 6.45
-  set cfg_period 12.9
+  foreach period_name {CORE_PERIOD CFG_PERIOD} {
+    if {[info exists ::$period_name]} {
+      set period_value [set ::$period_name]
+    } elseif {[info exists ::env($period_name)]} {
+      set period_value $::env($period_name)
+    } else {
+      error "stub_router.sdc: $period_name is not set, and mode func needs it (the period in ns)"
+    }
+    if {![string is double -strict $period_value] || $period_value <= 0} {
+      error "stub_router.sdc: $period_name is '$period_value', not a period in ns"
+    }
+    set sdc_period($period_name) $period_value
+  }
+  set core_period $sdc_period(CORE_PERIOD)
+  set cfg_period $sdc_period(CFG_PERIOD)
+  if {abs($cfg_period - 2 * $core_period) > 0.001} {
+    error "stub_router.sdc: CFG_PERIOD $cfg_period is not twice CORE_PERIOD $core_period"
+  }
 } else {
   set core_period 40.0
   set cfg_period 40.0
 }
+puts "stub_router.sdc: core_clk $core_period ns, cfg_clk $cfg_period ns"
 
 # Core and configuration clocks
 # Both start at 0, so cfg_clk rises with every other core_clk edge and paths

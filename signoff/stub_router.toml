@@ -7,6 +7,15 @@ synth = "build/synth/stub_router.v"
 def = "build/final/stub_router.def"
 gds = "build/final/stub_router.gds"
 
+# Modes, with the func periods that the constraints read
+[[mode]]
+name = "func"
+sdc = ["constraints/stub_router.sdc"]
+vars = { CORE_PERIOD = "6.45", CFG_PERIOD = "12.9" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stub_router.sdc"]
 
 # Large IHP blocks leave out the deck's extra rules, as a release of over
 # 10,000 cells does. They run outside make signoff, in a configuration of

@@ -1,5 +1,6 @@
-# The settings that both revisions and their extra-rules configurations
-# share: clocks, modes, scan ports, port budgets, crossings and allowances
+# The settings that every configuration shares: clocks, scan ports, port
+# budgets, crossings and allowances. The modes stand in each configuration,
+# because each speed grade gives the constraints its own func periods.
 
 # cfg_clk is core_clk divided by two in the chip, with rising edges on every
 # other core_clk edge, so paths between them are timed as synchronous
@@ -7,14 +8,6 @@ related_clocks = [["cfg_clk", "core_clk"]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/stub_router.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/stub_router.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -7,6 +7,15 @@ synth = "build/synth/stub_router.v"
 def = "build/final/stub_router.def"
 gds = "build/final/stub_router.gds"
 
+# Modes, with the func periods that the constraints read
+[[mode]]
+name = "func"
+sdc = ["constraints/stub_router.sdc"]
+vars = { CORE_PERIOD = "6.45", CFG_PERIOD = "12.9" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stub_router.sdc"]
 
 # The deck's extra rules, which run on one core each and take over an hour
 # here; this configuration differs from the sign-off one in this key only.
