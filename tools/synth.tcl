@@ -53,7 +53,14 @@ puts "synth: [llength $sources] RTL files, BUFFER_DEPTH $buffer_depth"
 read_rtl -top $top -parameter BUFFER_DEPTH=$buffer_depth $sources
 
 # Functional constraints
-puts "synth: reading constraints in mode func"
+# The periods come from make, as for the layout stages. They are checked
+# here too, because a constraint that fails to run is only a warning.
+foreach period_name {CORE_PERIOD CFG_PERIOD} {
+  if {![info exists ::env($period_name)] || ![string is double -strict $::env($period_name)]} {
+    error "synth: $period_name is not set to a period in ns"
+  }
+}
+puts "synth: reading constraints in mode func, core_clk $::env(CORE_PERIOD) ns, cfg_clk $::env(CFG_PERIOD) ns"
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff constraints/stub_router.sdc
 

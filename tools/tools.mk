@@ -45,17 +45,19 @@ EQUIV_REFERENCE = gatesyn ref --threads $(EQUIV_THREADS)
 
 synth: $(SYNTH_NETLIST)
 
-# Rewrite the hash only when an input or the depth changed, so that an
-# unchanged checkout keeps its netlist whatever the file times say.
+# Rewrite the hash only when an input, the depth or a period changed, so
+# that an unchanged checkout keeps its netlist whatever the file times say.
+# The periods of mode func come from the project Makefile.
 $(SYNTH_HASH): synth-hash
 	@mkdir -p $(@D)
-	@{ echo "BUFFER_DEPTH $(BUFFER_DEPTH)"; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ echo "BUFFER_DEPTH $(BUFFER_DEPTH)"; echo "periods $(CORE_PERIOD) $(CFG_PERIOD)"; sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "synthesis: inputs changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_HASH)
-	@echo "synthesis: BUFFER_DEPTH $(BUFFER_DEPTH), $(SYNTH_THREADS) threads"
+	@echo "synthesis: BUFFER_DEPTH $(BUFFER_DEPTH), core_clk $(CORE_PERIOD) ns, cfg_clk $(CFG_PERIOD) ns, $(SYNTH_THREADS) threads"
 	@rm -f $@
 	@{ SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) BUFFER_DEPTH=$(BUFFER_DEPTH) RTL_DIR=$(RTL_DIR) \
+	   CORE_PERIOD=$(CORE_PERIOD) CFG_PERIOD=$(CFG_PERIOD) \
 	   $(SYNTH) $(SYNTH_SCRIPT) 2>&1; echo $$? > $(SYNTH_DIR)/synth.status; } | tee $(SYNTH_DIR)/synth.log
 	@status=$$(cat $(SYNTH_DIR)/synth.status); \
 	 if [ "$$status" != 0 ]; then echo "synthesis: failed with exit $$status"; exit 1; fi
