@@ -22,7 +22,10 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 STRAP_LANES = flow/strap_lanes.txt
 GDS_MERGE = klayout -zz -r flow/gds.py -rd lanes_file=$(STRAP_LANES)
 
-export PNR_THREADS SYNTH_NETLIST CORE_PERIOD CFG_PERIOD
+# The layout stages write into the build folder
+LAYOUT_DIR = $(BUILD)
+
+export PNR_THREADS SYNTH_NETLIST CORE_PERIOD CFG_PERIOD LAYOUT_DIR
 
 # Layout stages in order, each with the files it reads
 LAYOUT_STAGES = floorplan scan_swap pdn global_place scan_stitch place cts route final
@@ -251,6 +254,39 @@ eco-bench: $(ECO_SOURCE)/design.json
 	 printf "eco-bench: %d runs, %d failed, %d.%02d s of processor time in all, limit %s s\n" $$(wc -l < $(ECO_BENCH_DIR)/runs.txt) \
 	   $$failed $$(( total / 100 )) $$(( total % 100 )) $$limit; \
 	 test $$failed -eq 0 && test $$total -lt $$(( limit * 100 ))
+
+# 175 MHz grade
+# The grade is the fill-threshold revision's RTL, the patched copy, built by
+# the whole flow into a folder of its own at the grade's periods. Its stages
+# run in a make of their own, in which the build folder, the synthesis and
+# the periods are the grade's and every rule is the 155 MHz grade's.
+G175_DIR = $(BUILD)/g175
+G175_CORE_PERIOD = 5.714
+G175_CFG_PERIOD = 11.428
+G175_DESIGN = $(G175_DIR)/design.json
+G175_MAKE = $(MAKE) --no-print-directory BUILD=$(G175_DIR) RTL_DIR=$(ECO_SOURCE)/rtl SYNTH_DIR=$(G175_DIR)/synth \
+  CORE_PERIOD=$(G175_CORE_PERIOD) CFG_PERIOD=$(G175_CFG_PERIOD)
+G175_GOALS = synth place cts route final gds picture check-floorplan
+G175_SIGNOFF_JOBS = 8
+G175_SIGNOFF = signoff run signoff/$(DESIGN)_175.toml -j $(G175_SIGNOFF_JOBS)
+
+.PHONY: g175-design g175-early $(addprefix g175-,$(G175_GOALS))
+
+g175-design: $(G175_DESIGN)
+
+# Write the grade's design description from the patched copy's
+$(G175_DESIGN): $(ECO_SOURCE)/design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $@ --period core_clk=$(G175_CORE_PERIOD) --period cfg_clk=$(G175_CFG_PERIOD)
+
+# Run a goal of the 155 MHz flow for the grade, such as make g175-place
+$(addprefix g175-,$(G175_GOALS)): g175-%: $(G175_DESIGN)
+	@echo "g175: make $* in $(G175_DIR), core_clk $(G175_CORE_PERIOD) ns, cfg_clk $(G175_CFG_PERIOD) ns"
+	@$(G175_MAKE) $*
+
+# Check the placed grade's constraints
+g175-early: g175-place
+	$(G175_SIGNOFF) --early $(G175_DIR)/place/$(DESIGN).def --out $(G175_DIR)/signoff/early
 
 # Hand-off views of each revision
 VIEW_REVISIONS = base eco

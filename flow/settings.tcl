@@ -4,7 +4,7 @@
 set DESIGN_NAME stub_router
 set SYNTH_NETLIST [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/stub_router.v"}]
 set SDC_FILE constraints/stub_router.sdc
-set RESULTS_DIR build
+set RESULTS_DIR [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build"}]
 
 # Kit views
 # The cell and technology LEFs are the flow platform's, which sign-off reads
