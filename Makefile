@@ -270,7 +270,7 @@ G175_GOALS = synth place cts route final gds picture check-floorplan
 G175_SIGNOFF_JOBS = 8
 G175_SIGNOFF = signoff run signoff/$(DESIGN)_175.toml -j $(G175_SIGNOFF_JOBS)
 
-.PHONY: g175-design g175-early $(addprefix g175-,$(G175_GOALS))
+.PHONY: g175-design g175-early g175-place-timing $(addprefix g175-,$(G175_GOALS))
 
 g175-design: $(G175_DESIGN)
 
@@ -287,6 +287,20 @@ $(addprefix g175-,$(G175_GOALS)): g175-%: $(G175_DESIGN)
 # Check the placed grade's constraints
 g175-early: g175-place
 	$(G175_SIGNOFF) --early $(G175_DIR)/place/$(DESIGN).def --out $(G175_DIR)/signoff/early
+
+# Time the placed grade by path class
+# The table has the rows of the sign-off command's endpoint table, so that
+# the same script sorts both.
+G175_TIMING_DIR = $(G175_DIR)/place_timing
+g175-place-timing: g175-place
+	@mkdir -p $(G175_TIMING_DIR)
+	@echo "g175: timing the placed grade at the slow corner"
+	@SLACK_DB=$(G175_DIR)/place/$(DESIGN).odb SLACK_TABLE=$(G175_TIMING_DIR)/sta.tsv \
+	 CORE_PERIOD=$(G175_CORE_PERIOD) CFG_PERIOD=$(G175_CFG_PERIOD) \
+	 $(PNR) scripts/slack_table.tcl > $(G175_TIMING_DIR)/slack_table.log 2>&1; status=$$?; \
+	 grep "^slack_table:" $(G175_TIMING_DIR)/slack_table.log; test $$status -eq 0
+	python3 scripts/timing_classes.py --table $(G175_TIMING_DIR)/sta.tsv --near-list $(G175_TIMING_DIR)/near.txt \
+	  | tee $(G175_TIMING_DIR)/classes.txt
 
 # Hand-off views of each revision
 VIEW_REVISIONS = base eco
