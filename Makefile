@@ -29,7 +29,7 @@ export PNR_THREADS SYNTH_NETLIST CORE_PERIOD CFG_PERIOD LAYOUT_DIR
 
 # Layout stages in order, each with the files it reads
 LAYOUT_STAGES = floorplan scan_swap pdn global_place scan_stitch place cts route final
-floorplan_inputs = $(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl $(FLOW_COMMON)
+floorplan_inputs = $(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl $(FLOW_COMMON) $(PIN_SOURCE)
 scan_swap_inputs = $(BUILD)/floorplan/$(DESIGN).odb $(SDC) flow/scan_swap.tcl $(FLOW_COMMON)
 pdn_inputs = $(BUILD)/scan_swap/$(DESIGN).odb $(SDC) flow/pdn.tcl $(FLOW_COMMON)
 global_place_inputs = $(BUILD)/pdn/$(DESIGN).odb $(SDC) flow/global_place.tcl $(FLOW_COMMON)
@@ -82,6 +82,7 @@ $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha256
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rule,$(stage))))
 
+$(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/$(DESIGN).odb
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/$(DESIGN).odb
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
 
@@ -259,14 +260,17 @@ eco-bench: $(ECO_SOURCE)/design.json
 # The grade is the fill-threshold revision's RTL, the patched copy, built by
 # the whole flow into a folder of its own at the grade's periods. Its stages
 # run in a make of their own, in which the build folder, the synthesis and
-# the periods are the grade's and every rule is the 155 MHz grade's.
+# the periods are the grade's and every rule is the 155 MHz grade's. Its
+# floorplan copies the pins of the 155 MHz floorplan, which is built first.
 G175_DIR = $(BUILD)/g175
 G175_CORE_PERIOD = 5.714
 G175_CFG_PERIOD = 11.428
 G175_DESIGN = $(G175_DIR)/design.json
+G175_PINS = $(BUILD)/floorplan/$(DESIGN).def
 G175_MAKE = $(MAKE) --no-print-directory BUILD=$(G175_DIR) RTL_DIR=$(ECO_SOURCE)/rtl SYNTH_DIR=$(G175_DIR)/synth \
-  CORE_PERIOD=$(G175_CORE_PERIOD) CFG_PERIOD=$(G175_CFG_PERIOD)
-G175_GOALS = synth place cts route final gds picture check-floorplan
+  CORE_PERIOD=$(G175_CORE_PERIOD) CFG_PERIOD=$(G175_CFG_PERIOD) PIN_SOURCE=$(G175_PINS)
+G175_LAYOUT_GOALS = place cts route final gds picture check-floorplan
+G175_GOALS = synth $(G175_LAYOUT_GOALS)
 G175_SIGNOFF_JOBS = 8
 G175_SIGNOFF = signoff run signoff/$(DESIGN)_175.toml -j $(G175_SIGNOFF_JOBS)
 
@@ -281,6 +285,7 @@ $(G175_DESIGN): $(ECO_SOURCE)/design.json scripts/grade_design.py
 
 # Run a goal of the 155 MHz flow for the grade, such as make g175-place
 $(addprefix g175-,$(G175_GOALS)): g175-%: $(G175_DESIGN)
+$(addprefix g175-,$(G175_LAYOUT_GOALS)): $(G175_PINS)
 	@echo "g175: make $* in $(G175_DIR), core_clk $(G175_CORE_PERIOD) ns, cfg_clk $(G175_CFG_PERIOD) ns"
 	@$(G175_MAKE) $*
 

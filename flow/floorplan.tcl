@@ -629,8 +629,47 @@ set centre [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" \
   [expr {$centre - $SOUTH_PIN_SPAN / 2}] [expr {$centre + $SOUTH_PIN_SPAN / 2}]]
 
-place_pins -hor_layers $pin_layer(HORIZONTAL) -ver_layers $pin_layer(VERTICAL) \
-  -min_distance $PIN_MIN_DISTANCE -min_distance_in_tracks
+# Place the pins
+# A speed grade other than 155 MHz copies every pin from the 155 MHz layout
+# that PIN_SOURCE names, so that the chip's floorplan takes either grade.
+# The pin placer would move pins within their spans with the netlist.
+if {[info exists ::env(PIN_SOURCE)] && $::env(PIN_SOURCE) ne ""} {
+  set pin_source [open $::env(PIN_SOURCE)]
+  set copied 0
+  set in_pins 0
+  while {[gets $pin_source line] >= 0} {
+    if {[regexp {^PINS } $line]} {
+      set in_pins 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {$in_pins && [regexp {^\s*- (\S+) } $line -> name]} {
+      set pin_name $name
+    } elseif {$in_pins && [regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer_name x0 y0 x1 y1]} {
+      set pin_box [list $layer_name $x0 $y0 $x1 $y1]
+    } elseif {$in_pins && [regexp {PLACED \( (-?\d+) (-?\d+) \) N ;} $line -> x y]} {
+      set bterm [$block findBTerm $pin_name]
+      if {$bterm eq "NULL"} {
+        error "floorplan: $::env(PIN_SOURCE) has pin $pin_name, which the netlist lacks"
+      }
+      lassign $pin_box layer_name x0 y0 x1 y1
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] \
+        [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+      $bpin setPlacementStatus PLACED
+      incr copied
+    }
+  }
+  close $pin_source
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+      error "floorplan: pin [$bterm getName] is not in $::env(PIN_SOURCE)"
+    }
+  }
+  puts "floorplan: $copied pins copied from $::env(PIN_SOURCE)"
+} else {
+  place_pins -hor_layers $pin_layer(HORIZONTAL) -ver_layers $pin_layer(VERTICAL) \
+    -min_distance $PIN_MIN_DISTANCE -min_distance_in_tracks
+}
 
 # Give every tied input its own tie cell
 foreach tie [list $TIEHI_CELL_AND_PORT $TIELO_CELL_AND_PORT] {
