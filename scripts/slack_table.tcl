@@ -6,13 +6,14 @@ set layout $::env(SLACK_DB)
 set table_file $::env(SLACK_TABLE)
 
 # Read the layout at the slow corner
-# Clocks are ideal before the tree, so port budgets count from the bare clock.
+# Clocks are ideal before the tree, so port budgets count from the bare
+# clock. SLACK_CLOCK_TREE set to 1 propagates the clocks of a built tree.
 set_thread_count $NUM_CORES
 foreach lib $SLOW_LIB_FILES {
   read_liberty $lib
 }
 read_db $layout
-set ::clock_tree_built 0
+set ::clock_tree_built [expr {[info exists ::env(SLACK_CLOCK_TREE)] ? $::env(SLACK_CLOCK_TREE) : 0}]
 read_sdc $SDC_FILE
 source $SET_RC_TCL
 estimate_parasitics -placement
