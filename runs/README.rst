@@ -19,6 +19,7 @@ r006  8f5133d  4        sign-off       +0.334    0.00      +0.035     0         
 r007  8f5133d  4        sign-off       +0.052    0.00      +0.036     0             0    2,766,093
 r008  2237555  4        sign-off       +0.334    0.00      +0.035     0             0    2,759,766
 r009  2237555  4        sign-off       +0.325    0.00      +0.035     0             0    2,767,014
+r010  bf572be  4        clock tree     +0.124    0.00      +0.035     1             -    3,432,802
 ====  =======  =======  =============  ========  ========  =========  ============  ===  ============
 
 The synthesis slack of r001 is the synthesis tool's own estimate with ideal
@@ -29,7 +30,9 @@ cell and macro area that sign-off reports, and that of r006 to r009 the
 cell area alone (sign-off's ``cell_area_um2``). r006 is the base revision
 built and signed off from a clean checkout, and r007 the fill-threshold
 revision built on it in the same command. r008 and r009 are the same for release 1.1, whose DRC also runs the
-deck's density rules on the filled layouts.
+deck's density rules on the filled layouts. r010 is the 175 MHz grade,
+timed at 5.714 ns by the flow after its clock tree, with the global route's
+overflow from the route stage that it stopped and the area at placement.
 
 Records:
 
@@ -39,3 +42,4 @@ Records:
 * r006: `Sign-off from a clean checkout <r006_clean_signoff.rst>`_
 * r007: `Fill-threshold revision <r007_fill_threshold_eco.rst>`_
 * r008 and r009: `Release 1.1 <r008_release_1_1.rst>`_
+* r010: `Trial of the 175 MHz grade <r010_175_trial.rst>`_

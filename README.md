@@ -143,6 +143,9 @@ runs are listed in `tools/README.rst`; their command lines are kept in
 | `make eco-bench` | every run of the fill-threshold revision's testbench |
 | `make check-generated` | fails when a generated sign-off input is stale |
 | `make signoff` | both revisions, both whole sign-off runs, every own check and the views |
+| `make g175-synth`, `make g175-place` | the 175 MHz grade from the fill-threshold revision's RTL into `build/g175`, to that stage (also `g175-cts` and later) |
+| `make g175-place-timing` | times the placed grade at the slow corner by path class |
+| `make g175-early` | the early sign-off run of the placed grade (`signoff/stub_router_175.toml`) |
 | `signoff run signoff/stub_router_extra.toml --only drc --out build/signoff/extra` | the deck's extra rules on the base revision (`stub_router_eco_extra.toml` for the other) |
 | `make -k ci` | every CI step |
 
@@ -192,4 +195,15 @@ runs. Release 1.0 stays buildable from commit 8f5133d. Since release 1.0:
 The commits after 2237555 add tests from the review of the window checks,
 run records and documents; none of them changes either revision's design or
 layout.
+
+## 175 MHz grade
+
+The 175 MHz grade builds the fill-threshold revision's RTL by the whole
+flow with core_clk at 5.714 ns and cfg_clk at 11.428 ns, on the same
+outline, pins, grid and SRAM positions. The constraints take the func
+periods from the sign-off configuration or from make, so one file serves
+both grades, and the 155 MHz layouts rebuild unchanged. The grade is in
+trial and not signed off: run r010 placed it and built its clock tree
+(+0.124 ns at the slow corner by the flow's estimate), and its route stage
+stopped on one gcell edge over capacity.
 
