@@ -1,7 +1,8 @@
 include = ["signoff/stub_router.limits.toml", "signoff/power_sources.toml", "signoff/stub_router_common.toml", "signoff/stub_router_eco_frozen.toml"]
 name = "stub_router_eco_extra"
 design = "build/eco/source/design.json"
-patience = 3
+# The longest extra-rules part runs for over an hour on one core
+patience = 10
 
 # The fill-threshold revision: the patched copy's synthesis, and the routed
 # base changed by the layout's patch stage
@@ -11,10 +12,9 @@ def = "build/eco/stub_router.def"
 gds = "build/eco/stub_router.gds"
 
 
-# The deck's extra rules, which run on one core each and take over an hour
-# here; this configuration differs from the sign-off one in this key only.
-# Run it alone: it needs about 22 GB. No run has finished it on the current
-# layouts yet (see the README, section Closed and open).
+# The deck's extra rules, which run on one core a deck part and take over an
+# hour here; this configuration differs from the sign-off one in this key
+# and in patience only. Run it alone, with --only drc: it needs about 22 GB.
 [decks]
 density = true
 extra_rules = true

@@ -1,6 +1,7 @@
 include = ["signoff/stub_router.limits.toml", "signoff/power_sources.toml", "signoff/stub_router_common.toml"]
 design = "design.json"
-patience = 3
+# The longest extra-rules part runs for over an hour on one core
+patience = 10
 
 [files]
 synth = "build/synth/stub_router.v"
@@ -8,10 +9,9 @@ def = "build/final/stub_router.def"
 gds = "build/final/stub_router.gds"
 
 
-# The deck's extra rules, which run on one core each and take over an hour
-# here; this configuration differs from the sign-off one in this key only.
-# Run it alone: it needs about 22 GB. No run has finished it on the current
-# layouts yet (see the README, section Closed and open).
+# The deck's extra rules, which run on one core a deck part and take over an
+# hour here; this configuration differs from the sign-off one in this key
+# and in patience only. Run it alone, with --only drc: it needs about 22 GB.
 [decks]
 density = true
 extra_rules = true
