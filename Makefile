@@ -400,6 +400,28 @@ check-gds-view-fails:
 	 echo "check-gds-view-fails: $$missed of $(words $(GDS_FAIL_CASES)) broken inputs missed"; \
 	 test $$missed -eq 0
 
+# Hold both revisions' fill to the deck's filler width and space
+# The deck's extra rules judge the fill too, but run for over an hour; this
+# check takes a minute a revision. check-fill-fails shows it failing on two
+# fill squares 0.3 um apart added to the base revision's GDS.
+FILL_CHECK = python3 scripts/check_fill.py
+
+.PHONY: check-fill check-fill-fails
+check-fill: $(BUILD)/final/$(DESIGN).gds $(ECO_DIR)/$(DESIGN).gds
+	@for gds in $^; do $(FILL_CHECK) $$gds || exit 1; done
+
+check-fill-fails: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(GDS_FAIL_DIR)
+	@python3 scripts/break_gds.py --case fill_space --gds $< --out $(GDS_FAIL_DIR)/fill_space.gds \
+	  --strap-lanes $(STRAP_LANES)
+	@$(FILL_CHECK) $(GDS_FAIL_DIR)/fill_space.gds > $(GDS_FAIL_DIR)/fill_space.log 2>&1; status=$$?; \
+	 grep "FAIL" $(GDS_FAIL_DIR)/fill_space.log; \
+	 if [ $$status -eq 1 ] && grep -q "^check_fill: FAIL Metal2:.* 1 under 0.42 um apart" $(GDS_FAIL_DIR)/fill_space.log; then \
+	   echo "check-fill-fails: the fill check failed on Metal2 as it must"; \
+	 else \
+	   echo "check-fill-fails: MISSED, exit $$status"; exit 1; \
+	 fi
+
 # Reference model runs
 MODEL_DIR = $(BUILD)/model
 MODEL_DEPTHS = 2 8 12
@@ -483,4 +505,4 @@ four-state-eco: $(ECO_NETLIST)
 signoff:
 	$(MAKE) -k signoff-run check-floorplan check-layout scan-shift four-state four-state-placed check-resets \
 	  equiv-final eco signoff-run-eco eco-bench scan-shift-eco four-state-eco check-resets-eco equiv-eco \
-	  check-generated views check-views check-gds-view-fails
+	  check-generated views check-views check-gds-view-fails check-fill check-fill-fails

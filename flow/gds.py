@@ -58,14 +58,14 @@ if empty:
 # deck's largest filler box, and pieces narrower than the smallest filler
 # width are dropped. The top metals take the deck's larger filler sizes.
 fill_rules = [
-    # layer, metal, grid cell, grid pitch, least width, space to metal and marker, over the SRAMs
-    ("Metal1", 8, 4.5, 5.0, 1.0, 0.45, 1.0, False),
-    ("Metal2", 10, 4.5, 5.0, 1.0, 0.45, 1.0, False),
-    ("Metal3", 30, 4.5, 5.0, 1.0, 0.45, 1.0, False),
-    ("Metal4", 50, 4.5, 5.0, 1.0, 0.45, 1.0, False),
-    ("Metal5", 67, 4.5, 5.0, 1.0, 0.45, 1.0, True),
-    ("TopMetal1", 126, 8.0, 11.0, 5.0, 3.0, 4.9, True),
-    ("TopMetal2", 134, 8.0, 11.0, 5.0, 3.0, 4.9, True),
+    # layer, metal, grid cell, grid pitch, least width, least space, space to metal and marker, over the SRAMs
+    ("Metal1", 8, 4.5, 5.0, 1.0, 0.42, 0.45, 1.0, False),
+    ("Metal2", 10, 4.5, 5.0, 1.0, 0.42, 0.45, 1.0, False),
+    ("Metal3", 30, 4.5, 5.0, 1.0, 0.42, 0.45, 1.0, False),
+    ("Metal4", 50, 4.5, 5.0, 1.0, 0.42, 0.45, 1.0, False),
+    ("Metal5", 67, 4.5, 5.0, 1.0, 0.42, 0.45, 1.0, True),
+    ("TopMetal1", 126, 8.0, 11.0, 5.0, 3.0, 3.0, 4.9, True),
+    ("TopMetal2", 134, 8.0, 11.0, 5.0, 3.0, 3.0, 4.9, True),
 ]
 filler_datatype = 22
 marker = (26, 0)
@@ -104,7 +104,7 @@ def shapes_near(layer, datatype, box, skip_srams):
 def fill_tile(job):
     """Return the fill polygons of one layer in one tile"""
     rule, tile = job
-    name, metal, cell, pitch, least, space, marker_space, over_srams = rule
+    name, metal, cell, pitch, least, least_space, space, marker_space, over_srams = rule
     grow = round(space / dbu)
     reach = tile.enlarged(grow + round(marker_space / dbu), grow + round(marker_space / dbu))
     drawn = shapes_near(metal, 0, reach, not over_srams)
@@ -130,6 +130,14 @@ def fill_tile(job):
         for y in range(tile.bottom, tile.top, step):
             grid.insert(db.Box(x, y, x + side, y + side))
     fill = (free & grid).sized(-round(least / 2 / dbu)).sized(round(least / 2 / dbu)) & free
+
+    # Drop the pieces that break the filler width or space
+    # A piece cut to the free area's outline can keep a notch or a diagonal
+    # step, which the deck measures corner to corner. Dropping such a piece
+    # costs little density, and dropping never makes a new miss.
+    misses = fill.width_check(round(least / dbu)).polygons(1)
+    misses += fill.space_check(round(least_space / dbu)).polygons(1)
+    fill = fill.not_interacting(misses)
     return list(fill.each())
 
 
