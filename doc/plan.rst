@@ -407,3 +407,197 @@ chains of their own, so that no chain changes clock, and the chains are
 shared between the clocks so that the longest one is as short as possible. The modes are ``func`` and ``shift``.
 In ``shift`` both clocks run at 40 ns (25 MHz) in phase, ``scan_en`` is high,
 and ``scan_mode`` is high so that the reset pins reach the flops directly.
+
+Speed grade 175 MHz
+-------------------
+
+The 175 MHz grade serves links of 5.6 Gb/s. ``core_clk`` runs at 175 MHz
+(5.714 ns) and ``cfg_clk``, still ``core_clk`` divided by two and
+synchronous to it, at 87.5 MHz (11.428 ns). Everything else is as in the
+155 MHz grade: the slow corner with 5% OCV, 200 ps setup and 50 ps hold
+uncertainty, hold at the fast corner, scan shift at 40 ns through the same
+chains, the port budgets in nanoseconds, 1,920 stubs per frame, the
+13-cycle header latency, the 3% drop, signal routing up to Metal5, the
+outline, the pin edges and order, and the supply straps. The chip's
+floorplan therefore takes either grade.
+
+Build
+~~~~~
+
+The grade implements the fill-threshold revision, the function that ships.
+It is built from the revision's RTL (the base RTL with the revision's RTL
+change applied) by the whole flow, from synthesis to GDS, in a build folder
+of its own. It is not an engineering change on a routed layout, because
+its margins need changes to the logic, the placement and the clock tree
+(see Margins by class). Its level and configuration are ``stub_router_175``.
+``signoff/stub_router_175.toml`` includes the specification's limits for
+the grade (``signoff/stub_router_175.limits.toml``), which are locked and
+hold the two shorter periods with every other limit of the 155 MHz grade.
+Modes, clock names and port names stay as they are.
+
+The function stays the same cycle for cycle. The testbench and the
+reference model, with the revision's changes, run at the grade's period
+without other change. A register added between the pins and the banks
+would take one of the six grant cycles (section Cutoff and header), so
+none is added, and every lever below shortens logic within its cycle or
+moves cells and clock pins.
+
+The 155 MHz grade stays released from its own commit (release 1.1, commit
+2237555), and its configurations stay in the project. If the RTL that the
+grades share changes for the 175 MHz grade, both 155 MHz revisions are
+rebuilt and signed off again in the same release.
+
+Margins by class
+~~~~~~~~~~~~~~~~
+
+The shorter period takes 0.736 ns from the setup slack of every path
+captured by ``core_clk``. Paths that start and end on ``cfg_clk``, and the
+AXI port budgets, lose 1.472 ns. A path from ``core_clk`` to ``cfg_clk`` is
+timed from the ``core_clk`` edge that falls between two ``cfg_clk`` edges,
+so it loses 0.736 ns like the core paths. Hold slack does not depend on the
+period.
+
+The table starts from each class's worst setup slack at 6.45 ns in the
+sign-off runs' class tables. The merge carries the revision's removal
+logic, so it is taken from the revision's run r009, whose record gives the
+worst paths of the merge. The other classes are taken from the base run
+r006, whose layout run r008 rebuilt with the same figures. The third column
+is the slack at 5.714 ns if nothing changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - Class
+     - At 6.45 ns
+     - At 5.714 ns, unchanged
+     - Lever
+   * - Merge arbitration and bank write, with the revision's removal (r009)
+     - +0.325 (``full`` to the SRAM write data), +0.331 (``cut`` to
+       ``full``)
+     - -0.411, -0.405
+     - Shorten the loop from the full flags through the grant and the
+       removal back to ``full`` and ``written``: closed and restricted
+       flags loaded from next-state values, a copy of the threshold in
+       each merge loaded at the same ``cfg_clk`` edge as the register
+       file's, and the merge cluster and the write registers at the
+       channel mouth
+   * - Link table lookup
+     - +0.334
+     - -0.402
+     - Keep each entry's route bits decoded in the table, so that the
+       lookup selects eight ready bits
+   * - Other ``core_clk`` paths (scheduler to the banks' clock gates)
+     - +0.713
+     - -0.023
+     - Load the gate enables from the scheduler's next-state values into
+       registers beside the gates
+   * - ``cfg_clk`` to ``core_clk``
+     - +0.714
+     - -0.022
+     - Place the register file's core-side registers next to the
+       ``cfg_clk`` registers that feed them
+   * - ``cfg_clk`` to ``cfg_clk`` (AXI slave, register file, table writes)
+     - +0.713 or more, not reported apart
+     - -0.759 or more
+     - Unknown until the first trial reports the class
+   * - Group switch to merge transport
+     - +0.847
+     - +0.111
+     - Placement of the mid-way register
+   * - Out of the SRAMs
+     - +0.911
+     - +0.175
+     - SRAM clocks early by a set amount (see SRAM read ceiling)
+   * - Into the SRAMs
+     - +4.098
+     - +3.362
+     - None needed
+   * - ``core_clk`` to ``cfg_clk``
+     - +3.873
+     - +3.137
+     - None needed
+   * - Link and frame sync inputs
+     - +1.945
+     - +1.209
+     - None needed
+   * - Output ports
+     - +1.965
+     - +1.229 for the sector ports, +0.493 or more for the AXI outputs
+     - None expected
+   * - AXI inputs
+     - +4.950
+     - +3.478
+     - None needed
+   * - Shift mode
+     - +26.906
+     - +26.906
+     - None needed
+
+Note that the threshold register is clocked by ``cfg_clk``, so its compare
+in the merge is timed as a ``cfg_clk`` to ``core_clk`` path and falls in
+that class of the run tables, not in the merge class. The local copy of the
+threshold in each merge brings it into the merge's cluster. The
+``cfg_clk`` to ``cfg_clk`` paths fall among the other paths of the run
+tables, whose worst was a ``core_clk`` path, so their own margin is not
+known from the 155 MHz runs. The AXI outputs share the output port class
+with the sector ports, and they lose 1.472 ns.
+
+The decoded route bits cost up to eight flops more in each of the 256 table
+entries, 2,048 flops or about 0.13 mm2. In the frozen outline that would
+raise the utilization from 58% to about 61% (estimate). The first trial
+measures it.
+
+SRAM read ceiling
+~~~~~~~~~~~~~~~~~
+
+Read data leaves the SRAM about 5.17 ns after its clock at the slow corner,
+for the slews and loads at the capture flops, and 5.43 ns with the 5% late
+derate. With about 0.30 ns of setup at the capture flop and 0.2 ns of
+uncertainty, a read needs about 5.93 ns when the SRAM clock pin and the
+capture flops' clock pins are aligned. That leaves about -0.22 ns at
+5.714 ns, and sets a ceiling of about 169 MHz for a tree that aligns them.
+
+At 6.45 ns the same sum gives about +0.52 ns, and run r006 measured
++0.911 ns. The difference means that the tree of r006 put the SRAM clock
+pins about 0.4 ns before their capture flops. The record gives the class slack, not the
+arrivals themselves. The 155 MHz rule (section SRAM read and write timing)
+asks only that the SRAM clock be no later than the capture flops, so this
+margin came from the tree without being asked for, and nothing holds it in a
+new build.
+
+For the 175 MHz grade, the clock tree must put each SRAM clock pin at least
+0.45 ns before the clock pins of its capture flops at the slow corner,
+which gives the read class about +0.23 ns. The into-SRAM class pays the
+same 0.45 ns, from +3.362 ns to about +2.91 ns. The capture hold, +1.483 ns
+at the fast corner in r006, loses less than that, because clock path
+delays are shorter at the fast corner. Hold at the SRAM inputs can only
+gain. The arrivals are checked after the tree is built.
+
+Endpoints near the limit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The class table gives only the worst path of each class. Every endpoint
+whose setup slack in the 155 MHz runs (r006 or r008, and r009 for the
+revision's logic) is within 0.736 ns of zero fails at the grade's periods
+unless a lever reaches it, and so does every ``cfg_clk`` to ``cfg_clk``
+endpoint and AXI port within 1.472 ns of zero. Each such endpoint needs a
+lever, not only the worst of its class. The run records keep only the worst
+paths, so the number of these endpoints is not known.
+
+The first trial of the grade, run r010, places the revision's RTL at
+5.714 ns and lists them. It reports the merge class, the threshold paths
+and a ``cfg_clk`` to ``cfg_clk`` class apart, so that the margin of the
+``cfg_clk`` paths is known from that run on.
+
+Power
+~~~~~
+
+Run r009 measured 127.2 mW at the workload's activity (127.4 mW in r006 and
+r008). At the same activity per cycle, dynamic power scales with the clock.
+Taking all of it as dynamic, the grade draws
+127.2 mW x 175 / 155 = 143.6 mW, about 144 mW. Leakage does not scale and the runs do not give it apart,
+so the figure is slightly high for the same netlist, and the cells that the
+levers add raise it again. The static drop scales in the same way, from
+0.11% (1.33 mV in r009) to about 0.12% (1.5 mV), far inside the block's 2%
+share of the specification's 3%.

@@ -326,17 +326,31 @@ While ``cfg_rst_n`` is low, AXI ready and valid outputs are low.
 Clocks
 ------
 
-============  ========  ====================================================
-Clock         Period    Use
-============  ========  ====================================================
-core_clk      6.45 ns   datapath, SRAMs, counters, frame scheduler
-cfg_clk       12.9 ns   axi_slave, register_file, link tables
-============  ========  ====================================================
+==========  ==========  ==========  ==========================================
+Clock       Period,     Period,     Use
+            155 MHz     175 MHz
+==========  ==========  ==========  ==========================================
+core_clk    6.45 ns     5.714 ns    datapath, SRAMs, counters, frame scheduler
+cfg_clk     12.9 ns     11.428 ns   axi_slave, register_file, link tables
+==========  ==========  ==========  ==========================================
 
 ``cfg_clk`` rising edges are aligned with every other ``core_clk`` rising edge
 at the pins, so paths between the two clocks are timed as synchronous. The
 integration must keep the skew between the two clock pins within 100 ps; the
 constraints add this to the uncertainty of every path between the clocks.
+
+The 175 MHz grade serves links of 5.6 Gb/s. It implements the fill-threshold
+revision, as the Fill-threshold revision document describes it, and is the
+level ``stub_router_175``. It differs from the 155 MHz fill-threshold
+revision in the two periods above and in nothing else. In both grades,
+``cfg_clk`` is ``core_clk`` divided by two, with the alignment and pin skew
+given above, and in mode ``shift`` both clocks run at 40 ns through the same
+chains. Every cycle count in this document holds in both grades, including
+the 13-cycle header latency, and the full workload delivers 1,920 stubs per
+frame in both, so the function is the same cycle for cycle. The port budgets
+of the interface description stay the same in nanoseconds, as do the
+corners, derates and clock uncertainty of sign-off, the static drop limit,
+the routing layers, the outline, the pins and the supply straps.
 
 Modes and scan
 --------------
