@@ -443,3 +443,70 @@ findings. The reviewer built the base testbench and ran ``config_window``
        comparison for the record, not a check.
      - ``electrical`` (max slew)
 
+
+Speed grade 175 MHz
+-------------------
+
+The plan's section Speed grade 175 MHz was reviewed before any work on the
+grade. The review read the requirements, the plan with that section, the
+specification's limits for the grade, and the 155 MHz block's
+specification, constraints and sign-off records (runs r006, r008 and r009).
+It recomputed the class margins at 5.714 ns and 11.428 ns. G1 to G3 are
+its findings, each fixed in the plan. It found the grade's limits right in
+both modes. Run r010, the first trial of the grade at placement, has not
+been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - serious
+     - The grade carries the revision's removal logic, but the plan took the
+       merge class from the base revision's +0.484 ns (run r006). The
+       revision measured +0.325 ns from a full flag to the SRAM write data
+       and +0.331 ns from a cut flag back to ``full`` (run r009), so at
+       5.714 ns the merge is the worst class at about -0.41 ns. The lever
+       named, the cluster at the channel mouth, did not reach the loop back
+       to ``full`` and ``written``, nor the threshold compare, which starts
+       at the register file.
+     - The merge class is projected from r009, with levers for the whole
+       loop: closed and restricted flags loaded from next-state values, a
+       copy of the threshold in each merge loaded at the same ``cfg_clk``
+       edge, and the cluster and write registers at the channel mouth.
+     - Run r010, the trial at placement, with the merge class and the
+       threshold paths reported apart, and its list of near-critical
+       endpoints
+   * - G2
+     - serious
+     - ``cfg_clk``'s period falls by 1.472 ns, not 0.736 ns. The plan's
+       class table kept ``cfg_clk`` to ``cfg_clk`` paths (AXI slave, register
+       file, table writes) among the other paths, whose worst was +0.713 ns
+       in r006. Those paths can therefore stand as low as -0.759 ns at
+       11.428 ns, and none had a lever.
+     - ``cfg_clk`` to ``cfg_clk`` is a class of its own, and its margin is
+       stated as unknown until the first trial. Every endpoint within
+       0.736 ns (``core_clk``) or 1.472 ns (``cfg_clk``) of zero in the
+       155 MHz runs needs a lever, not only the worst of each class.
+     - Run r010, with a ``cfg_clk`` class reported apart and its list of
+       near-critical endpoints
+   * - G3
+     - serious
+     - With the SRAM clock pins aligned to their capture flops, the read
+       class is about -0.22 ns at 5.714 ns (5.43 ns derated clock to
+       output, 0.30 ns capture setup, 0.2 ns uncertainty). The +0.911 ns of
+       r006 rests on about 0.4 ns of skew that the clock tree gave without
+       being asked, and the plan only required the SRAM clocks to be no
+       later than the capture flops.
+     - The tree must put each SRAM clock pin at least 0.45 ns before its
+       capture flops at the slow corner, which the into-SRAM class
+       (+3.362 ns at 5.714 ns) and the capture hold (+1.483 ns at the fast
+       corner) allow. The arrivals are checked after the tree is built.
+     - Open. The check of the SRAM clock arrivals against their capture
+       flops after the clock tree does not exist yet, so nothing covers
+       this finding.
