@@ -453,8 +453,8 @@ specification's limits for the grade, and the 155 MHz block's
 specification, constraints and sign-off records (runs r006, r008 and r009).
 It recomputed the class margins at 5.714 ns and 11.428 ns. G1 to G3 are
 its findings, each fixed in the plan. It found the grade's limits right in
-both modes. Run r010, the first trial of the grade at placement, has not
-been run yet.
+both modes. Run r010, the first trial of the grade at placement, ran after
+the review.
 
 .. list-table::
    :header-rows: 1
@@ -500,13 +500,13 @@ been run yet.
      - With the SRAM clock pins aligned to their capture flops, the read
        class is about -0.22 ns at 5.714 ns (5.43 ns derated clock to
        output, 0.30 ns capture setup, 0.2 ns uncertainty). The +0.911 ns of
-       r006 rests on about 0.4 ns of skew that the clock tree gave without
-       being asked, and the plan only required the SRAM clocks to be no
-       later than the capture flops.
+       r006 rests on the 0.5 ns of SRAM clock lead that the clock tree stage
+       asks for, but the stage and the plan only require the SRAM clocks to
+       be no later than the capture flops.
      - The tree must put each SRAM clock pin at least 0.45 ns before its
        capture flops at the slow corner, which the into-SRAM class
        (+3.362 ns at 5.714 ns) and the capture hold (+1.483 ns at the fast
        corner) allow. The arrivals are checked after the tree is built.
-     - Open. The check of the SRAM clock arrivals against their capture
-       flops after the clock tree does not exist yet, so nothing covers
-       this finding.
+     - Open. The clock tree stage reports each SRAM's lead (0.553 to
+       0.606 ns in run r010) but stops only below zero. The check of at
+       least 0.45 ns, seen to fail once, does not exist yet.

@@ -442,8 +442,8 @@ would take one of the six grant cycles (section Cutoff and header), so
 none is added, and every lever below shortens logic within its cycle or
 moves cells and clock pins.
 
-The 155 MHz grade stays released from its own commit (release 1.1, commit
-2237555), and its configurations stay in the project. If the RTL that the
+The 155 MHz grade stays released from its own commits (release 1.1 is
+commit 2237555), and its configurations stay in the project. If the RTL that the
 grades share changes for the 175 MHz grade, both 155 MHz revisions are
 rebuilt and signed off again in the same release.
 
@@ -498,9 +498,9 @@ is the slack at 5.714 ns if nothing changes.
      - Place the register file's core-side registers next to the
        ``cfg_clk`` registers that feed them
    * - ``cfg_clk`` to ``cfg_clk`` (AXI slave, register file, table writes)
-     - +0.713 or more, not reported apart
-     - -0.759 or more
-     - Unknown until the first trial reports the class
+     - +5.130 (r008's endpoint table, sorted apart in run r010)
+     - +3.658
+     - None needed
    * - Group switch to merge transport
      - +0.847
      - +0.111
@@ -539,8 +539,9 @@ in the merge is timed as a ``cfg_clk`` to ``core_clk`` path and falls in
 that class of the run tables, not in the merge class. The local copy of the
 threshold in each merge brings it into the merge's cluster. The
 ``cfg_clk`` to ``cfg_clk`` paths fall among the other paths of the run
-tables, whose worst was a ``core_clk`` path, so their own margin is not
-known from the 155 MHz runs. The AXI outputs share the output port class
+records' class tables, whose worst was a ``core_clk`` path. Sorted apart
+from r008's endpoint table in run r010, their worst is +5.130 ns, and the
+trial placed them at +4.563 ns. The AXI outputs share the output port class
 with the sector ports, and they lose 1.472 ns.
 
 The decoded route bits cost up to eight flops more in each of the 256 table
@@ -559,15 +560,15 @@ capture flops' clock pins are aligned. That leaves about -0.22 ns at
 5.714 ns, and sets a ceiling of about 169 MHz for a tree that aligns them.
 
 At 6.45 ns the same sum gives about +0.52 ns, and run r006 measured
-+0.911 ns. The difference means that the tree of r006 put the SRAM clock
-pins about 0.4 ns before their capture flops. The record gives the class slack, not the
-arrivals themselves. The 155 MHz rule (section SRAM read and write timing)
-asks only that the SRAM clock be no later than the capture flops, so this
-margin came from the tree without being asked for, and nothing holds it in a
-new build.
++0.911 ns, because the clock tree stage asks for each SRAM clock 0.5 ns
+ahead of the flops around it. The 155 MHz tree gave 0.53 to 0.57 ns at the
+slow corner, with placement estimates. The stage stops only when an SRAM is
+clocked after its capture flops, as the 155 MHz rule (section SRAM read and
+write timing) asks, so a tree that gave less lead would still pass it.
 
 For the 175 MHz grade, the clock tree must put each SRAM clock pin at least
-0.45 ns before the clock pins of its capture flops at the slow corner,
+0.45 ns before the clock pins of its capture flops at the slow corner, and
+the stage must stop below that,
 which gives the read class about +0.23 ns. The into-SRAM class pays the
 same 0.45 ns, from +3.362 ns to about +2.91 ns. The capture hold, +1.483 ns
 at the fast corner in r006, loses less than that, because clock path
@@ -583,12 +584,13 @@ revision's logic) is within 0.736 ns of zero fails at the grade's periods
 unless a lever reaches it, and so does every ``cfg_clk`` to ``cfg_clk``
 endpoint and AXI port within 1.472 ns of zero. Each such endpoint needs a
 lever, not only the worst of its class. The run records keep only the worst
-paths, so the number of these endpoints is not known.
-
-The first trial of the grade, run r010, places the revision's RTL at
-5.714 ns and lists them. It reports the merge class, the threshold paths
-and a ``cfg_clk`` to ``cfg_clk`` class apart, so that the margin of the
-``cfg_clk`` paths is known from that run on.
+paths, so run r010 counted them from the sign-off endpoint tables: 48 in
+r008 (13 in the link table lookup, 29 at the bank write, 6 elsewhere) and
+151 in r009 (49 in the merge loop, 68 at the bank write, 9 in the
+threshold compare, 5 in the cap compare, 8 in the drop counts, 5 in the
+lookup, 7 elsewhere). None is captured by ``cfg_clk``. The trial also placed the revision's RTL at
+5.714 ns and reports the merge class, the threshold paths and a
+``cfg_clk`` to ``cfg_clk`` class apart.
 
 Power
 ~~~~~
