@@ -293,6 +293,35 @@ $(addprefix g175-,$(G175_LAYOUT_GOALS)): $(G175_PINS)
 g175-early: g175-place
 	$(G175_SIGNOFF) --early $(G175_DIR)/place/$(DESIGN).def --out $(G175_DIR)/signoff/early
 
+# Check that the grade's tree clocks every SRAM ahead of its capture flops
+# The read data leaves the SRAM too late for 5.714 ns unless its clock leads
+# the capture flops' by 0.45 ns at the slow corner (the plan, section SRAM
+# read ceiling). check-sram-clock-fails delays every SRAM clock of a copy of
+# the grade's tree by a delay cell and must see all 16 fail.
+G175_SRAM_LEAD = 0.45
+G175_SRAM_CHECK = SRAM_CLOCK_LEAD_MIN=$(G175_SRAM_LEAD) CORE_PERIOD=$(G175_CORE_PERIOD) CFG_PERIOD=$(G175_CFG_PERIOD) \
+  LAYOUT_DIR=$(G175_DIR) $(PNR) scripts/check_sram_clock.tcl
+
+.PHONY: g175-check-sram-clock check-sram-clock-fails
+g175-check-sram-clock: g175-cts
+	@SRAM_CHECK_DB=$(G175_DIR)/cts/$(DESIGN).odb $(G175_SRAM_CHECK) > $(G175_DIR)/cts/sram_clock.log 2>&1; status=$$?; \
+	 grep "^check_sram_clock:" $(G175_DIR)/cts/sram_clock.log | tail -17; test $$status -eq 0
+
+check-sram-clock-fails: g175-cts
+	@mkdir -p $(G175_DIR)/sram_clock_fails
+	@SRAM_CHECK_DB=$(G175_DIR)/cts/$(DESIGN).odb SRAM_CHECK_LATE_DB=$(G175_DIR)/sram_clock_fails/$(DESIGN).odb \
+	 CORE_PERIOD=$(G175_CORE_PERIOD) CFG_PERIOD=$(G175_CFG_PERIOD) LAYOUT_DIR=$(G175_DIR) \
+	 $(PNR) scripts/late_sram_clock.tcl > $(G175_DIR)/sram_clock_fails/late.log 2>&1 || \
+	 { tail -5 $(G175_DIR)/sram_clock_fails/late.log; exit 1; }
+	@SRAM_CHECK_DB=$(G175_DIR)/sram_clock_fails/$(DESIGN).odb $(G175_SRAM_CHECK) \
+	   > $(G175_DIR)/sram_clock_fails/check.log 2>&1; status=$$?; \
+	 grep "SRAMs lead" $(G175_DIR)/sram_clock_fails/check.log; \
+	 if [ $$status -eq 1 ] && grep -q "^check_sram_clock: 16 of 16 SRAMs lead" $(G175_DIR)/sram_clock_fails/check.log; then \
+	   echo "check-sram-clock-fails: every late SRAM clock failed as it must"; \
+	 else \
+	   echo "check-sram-clock-fails: MISSED, exit $$status"; exit 1; \
+	 fi
+
 # Time the placed grade by path class
 # The table has the rows of the sign-off command's endpoint table, so that
 # the same script sorts both.

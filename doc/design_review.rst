@@ -507,6 +507,7 @@ the review.
        capture flops at the slow corner, which the into-SRAM class
        (+3.362 ns at 5.714 ns) and the capture hold (+1.483 ns at the fast
        corner) allow. The arrivals are checked after the tree is built.
-     - Open. The clock tree stage reports each SRAM's lead (0.553 to
-       0.606 ns in run r010) but stops only below zero. The check of at
-       least 0.45 ns, seen to fail once, does not exist yet.
+     - ``make g175-check-sram-clock`` on the grade's tree (leads of 0.553
+       to 0.606 ns in run r010, with placement estimates), and
+       ``make check-sram-clock-fails``, in which every SRAM clock held back
+       by a delay cell fails. The check has not run on a routed grade yet.
