@@ -132,6 +132,7 @@ runs are listed in `tools/README.rst`; their command lines are kept in
 | `make views` | hand-off views of both revisions: GDS, netlist, LEF, Liberty, SPEF, SDC |
 | `make check-views` | reads every view back and holds each GDS to its abstract |
 | `make check-gds-view-fails` | shows that the GDS read-back fails on broken inputs |
+| `make check-fill`, `make check-fill-fails` | holds both revisions' metal fill to the deck's filler width and space, and shows the check failing |
 | `make picture`, `make final-picture`, `make eco-picture` | pictures of the layouts |
 | `make check-floorplan` | holds the placed layout to the floorplan and scan plan |
 | `make check-layout` | holds the routed block to the flow's own checks |
@@ -146,6 +147,7 @@ runs are listed in `tools/README.rst`; their command lines are kept in
 | `make g175-synth`, `make g175-place` | the 175 MHz grade from the fill-threshold revision's RTL into `build/g175`, to that stage (also `g175-cts` and later) |
 | `make g175-place-timing` | times the placed grade at the slow corner by path class |
 | `make g175-early` | the early sign-off run of the placed grade (`signoff/stub_router_175.toml`) |
+| `make g175-check-sram-clock`, `make check-sram-clock-fails` | holds the grade's tree to an SRAM clock lead of 0.45 ns, and shows the check failing |
 | `signoff run signoff/stub_router_extra.toml --only drc --out build/signoff/extra` | the deck's extra rules on the base revision (`stub_router_eco_extra.toml` for the other) |
 | `make -k ci` | every CI step |
 
@@ -204,6 +206,8 @@ outline, pins, grid and SRAM positions. The constraints take the func
 periods from the sign-off configuration or from make, so one file serves
 both grades, and the 155 MHz layouts rebuild unchanged. The grade is in
 trial and not signed off: run r010 placed it and built its clock tree
-(+0.124 ns at the slow corner by the flow's estimate), and its route stage
-stopped on one gcell edge over capacity.
+(+0.124 ns at the slow corner by the flow's estimate, every SRAM clocked
+0.553 to 0.606 ns ahead of its capture flops), and its route stage stopped
+on one gcell edge over capacity. The grade's margins by class are derived
+in the Stub router plan, section Speed grade 175 MHz.
 
