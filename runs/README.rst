@@ -20,6 +20,7 @@ r007  8f5133d  4        sign-off       +0.052    0.00      +0.036     0         
 r008  2237555  4        sign-off       +0.334    0.00      +0.035     0             0    2,759,766
 r009  2237555  4        sign-off       +0.325    0.00      +0.035     0             0    2,767,014
 r010  bf572be  4        clock tree     +0.124    0.00      +0.035     1             -    3,432,802
+r011  fdd7cde  4        extra rules    not run   not run   not run    not run       0    not run
 ====  =======  =======  =============  ========  ========  =========  ============  ===  ============
 
 The synthesis slack of r001 is the synthesis tool's own estimate with ideal
@@ -33,6 +34,8 @@ revision built on it in the same command. r008 and r009 are the same for release
 deck's density rules on the filled layouts. r010 is the 175 MHz grade,
 timed at 5.714 ns by the flow after its clock tree, with the global route's
 overflow from the route stage that it stopped and the area at placement.
+r011 is the drc check alone, with the deck's extra rules, on the base
+revision's layout with the fill of commit fdd7cde.
 
 Records:
 
@@ -43,3 +46,4 @@ Records:
 * r007: `Fill-threshold revision <r007_fill_threshold_eco.rst>`_
 * r008 and r009: `Release 1.1 <r008_release_1_1.rst>`_
 * r010: `Trial of the 175 MHz grade <r010_175_trial.rst>`_
+* r011: `The deck's extra rules <r011_extra_rules.rst>`_

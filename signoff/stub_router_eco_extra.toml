@@ -1,7 +1,7 @@
 include = ["signoff/stub_router.limits.toml", "signoff/power_sources.toml", "signoff/stub_router_common.toml", "signoff/stub_router_eco_frozen.toml"]
 name = "stub_router_eco_extra"
 design = "build/eco/source/design.json"
-# The longest extra-rules part runs for over an hour on one core
+# The longest extra-rules part runs for nearly two hours on one core
 patience = 10
 
 # The fill-threshold revision: the patched copy's synthesis, and the routed
@@ -21,9 +21,10 @@ vars = { CORE_PERIOD = "6.45", CFG_PERIOD = "12.9" }
 name = "shift"
 sdc = ["constraints/stub_router.sdc"]
 
-# The deck's extra rules, which run on one core a deck part and take over an
-# hour here; this configuration differs from the sign-off one in this key
-# and in patience only. Run it alone, with --only drc: it needs about 22 GB.
+# The deck's extra rules, which run on one core a deck part; this
+# configuration differs from the sign-off one in this key and in patience
+# only. Run it alone, with --only drc: on the base revision it held about
+# 24 GB and took 2 hours (run r011).
 [decks]
 density = true
 extra_rules = true

@@ -26,7 +26,15 @@ each configuration (`signoff/stub_router.toml`, run r008, and
 Every own check and the views' read-back passed in the same command, which
 took 1 h 57 min. The release runs (`signoff run ... --release`) on that build
 gave SIGNOFF PASS for the base revision (30 passed) and for the
-fill-threshold revision (31 passed). `signoff/` has no pending list.
+fill-threshold revision (31 passed). The pending list, `tb/pending`, is
+empty.
+
+Release 1.2 is in preparation and is not made yet. Since release 1.1 the GDS
+merge drops the fill pieces that broke the deck's extra rules, writes no
+time stamps, and the abstracts obstruct the top metals where the GDS has
+fill. The base revision's current layout passes the deck's extra rules
+(run r011); the fill-threshold revision's extra-rules run and the release
+runs have not run on the current commit.
 
 | Target | Specification | Base revision (r008) | Fill-threshold revision (r009) |
 |---|---|---|---|
@@ -46,7 +54,8 @@ fill-threshold revision (31 passed). `signoff/` has no pending list.
 | Static IR drop | 3% (2% the block's share) | 0.11% (1.32 mV) | 0.11% (1.33 mV) |
 | Equivalence | netlist equal to the RTL | proved | proved against the patched RTL |
 
-The figures come from the sign-off runs r008 and r009 on commit 2237555;
+The figures come from the sign-off runs r008 and r009 on commit 2237555
+(release 1.1);
 `runs/` has the table of runs and a record of each, with the worst paths by
 class.
 
@@ -64,15 +73,15 @@ GDS views are held to their abstracts.
 
 Open, and listed here because no check fails on them:
 
-- The deck's extra rules have not finished on either revision's final
-  layout. Their configurations (`signoff/stub_router_extra.toml` and
+- The deck's extra rules have not run on the fill-threshold revision's
+  current layout. On the base revision's they passed (run r011, 2 h, about
+  23 GB). Their configurations (`signoff/stub_router_extra.toml` and
   `signoff/stub_router_eco_extra.toml`) differ from the sign-off ones in
-  `extra_rules` alone. An extra-rules run holds about 22 GB beside a whole
-  run's 33 GB on this 47 GB machine, so it must run alone, outside
-  `make signoff`; on the base revision its latch-up parts finished with no
-  marker and the rest did not finish (run r008's record, section Extra
-  rules). The sign-off command leaves them out at a release of over 10,000
-  cells. The stricter antenna deck was not run.
+  `extra_rules` and `patience`. An extra-rules run must run alone, outside
+  `make signoff`, because a whole run beside it would not fit in memory
+  (records r008, section Extra rules, and r011). The sign-off command leaves
+  them out at a release of over 10,000 cells. The stricter antenna deck was
+  not run.
 - Activ density is 35.8% against a minimum of 35%, with no Activ fill.
 - In the fill-threshold revision a removal takes its cycle's grant, so when
   outer-layer stubs crowd the grant the reserved slots fill slowly (see
@@ -82,8 +91,12 @@ Open, and listed here because no check fails on them:
 - The revision's bench used 35.5 s of its 40 s of processor time in the
   release build, with a sign-off run beside it, and its `config_window`
   run ends 400 cycles short of the watchdog.
-- The GDS merge writes time stamps, so two builds of the same layout differ
-  in those bytes alone.
+- The sign-off command's own copy of the layout, which its decks read,
+  carries 16 records over 0x8000 bytes (one Metal1 polygon of 4,661 points
+  across each SRAM, from flattening the SRAMs); the block's GDS carries none
+  (Integration notes, section Hand-off views).
+- The 175 MHz grade is in trial (run r010): placed and with its clock tree,
+  not routed, not signed off.
 
 ## RTL freeze and the fill-threshold revision
 
