@@ -174,9 +174,17 @@ What failed and what was not run
   netlist: 850 of the 977 pins moved within their spans, by up to 156 um,
   and the AXI and sector pins changed order. The floorplan now copies the
   pins of the 155 MHz floorplan when ``PIN_SOURCE`` names it.
-* The route stage stopped after global routing with one gcell edge one
-  track over capacity on Metal4, at (706, 1483) to (734, 1512) um among
-  the group switches, which the flow refuses. Routing, the final stage and
+* The route stage stopped after global routing with one vertical gcell
+  edge one track over its adjusted capacity (12 tracks, 13 used) at
+  (432.0, 1029.6) to (439.2, 1036.8) um in group switch 2, which the flow
+  refuses; the router reported free tracks on every edge. Two further
+  global routes of the same tree, each with one reserve changed for the
+  final route, did not clear it. With Metal4's reserve at 0.05 instead of
+  0.1, the same edge stayed one over. With Metal2's at 0.6 instead of 0.65,
+  the edge moved to (316.8, 1454.4) to (324.0, 1461.6) um among the link
+  tables (13 tracks, 14 used). The router ends each time with a single edge
+  one track over, so the cause is left to be found in the placement of
+  those areas rather than in the reserves, which stay as they are. Routing, the final stage and
   the GDS of the grade were therefore not reached, and the sdc check of
   ``signoff/stub_router_175.toml`` on a routed grade could not run.
 * Not run on the grade: the testbench at +period_ns=5.714 (only the lock and
