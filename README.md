@@ -69,7 +69,11 @@ its hand-off views and both revisions' sign-off. Since release 1.0 the
 layouts carry metal fill and pass the deck's density rules, stubs that meet
 a configuration write are checked against both values, the revision's new
 gates are placed and sized for timing (+0.325 ns against +0.052 ns), and the
-GDS views are held to their abstracts.
+GDS views are held to their abstracts. Since release 1.1 the fill keeps the
+deck's filler width and space (7,484 markers of the extra rules on the base
+layout, none now, run r011), two merges of one layout give the same bytes,
+and the abstracts obstruct TopMetal1 off the supply pins and TopMetal2 off
+the chip's strap lanes, which the GDS read-back checks.
 
 Open, and listed here because no check fails on them:
 
