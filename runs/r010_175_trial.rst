@@ -167,6 +167,25 @@ first placement, with the pin placer's pins, had the recovery checks at
 +0.291 ns and the threshold paths at +0.587 ns, against -0.138 and
 +0.237 ns on the 155 MHz pins.
 
+Function at the grade's period
+------------------------------
+
+After the trial, on commit c9283f4, the function checks of the grade's
+configuration ran with the locked testbench and model and the revision's
+changes, every run at ``+period_ns=5.714``:
+
+.. code-block:: text
+
+   signoff run signoff/stub_router_175.toml -j 6 --only lock,design,bench,coverage,mutants
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 310 s
+   PASS  coverage     3 of 3 items passed, 606 s
+   PASS  mutants      2 of 2 items passed, 1076 s
+
+The workload gave 1,920 stubs per frame, ``threshold_workload`` 1,890, and
+every run a header latency of 13 cycles, as at 155 MHz.
+
 What failed and what was not run
 --------------------------------
 
@@ -187,9 +206,8 @@ What failed and what was not run
   those areas rather than in the reserves, which stay as they are. Routing, the final stage and
   the GDS of the grade were therefore not reached, and the sdc check of
   ``signoff/stub_router_175.toml`` on a routed grade could not run.
-* Not run on the grade: the testbench at +period_ns=5.714 (only the lock and
-  design checks of its configuration ran), equivalence, scan shift and
-  four-state runs, and any whole sign-off run.
+* Not run on the grade: equivalence, scan shift and four-state runs, and
+  any whole sign-off run.
 * The near-critical counts apply the capturing clock's shift to every
   endpoint. Paths from core_clk to cfg_clk move by 0.736 ns in fact, which
   changes no count here.
