@@ -225,6 +225,8 @@ both grades, and the 155 MHz layouts rebuild unchanged. The grade is in
 trial and not signed off: run r010 placed it and built its clock tree
 (+0.124 ns at the slow corner by the flow's estimate, every SRAM clocked
 0.553 to 0.606 ns ahead of its capture flops), and its route stage stopped
-on one gcell edge over capacity. The grade's margins by class are derived
-in the Stub router plan, section Speed grade 175 MHz.
+on one gcell edge over capacity. The locked testbench and model pass every
+run at the grade's period, with coverage and mutants (run r010's record).
+The grade's margins by class are derived in the Stub router plan, section
+Speed grade 175 MHz.
 
