@@ -129,8 +129,10 @@ base            193011b88f3042ce6f00856a77d6df86517a0fdf93df0413638ba135cc401083
 fill-threshold  3d995067b5d729bfc8d4ad86ba08bfa6e77bfcd1c433bcdcdc4a03ab02ccb687
 ==============  ===================================================================
 
-The release build must give the same checksums for r011 and r012 to stand
-for it.
+A clean clone of commit 353f05a, built by the test command with an empty
+``build/``, gave the fill-threshold revision's GDS the same checksum again.
+The test command does not merge the base revision's GDS. The release build
+must give the same checksums for r011 and r012 to stand for it.
 
 Not run
 -------
