@@ -25,10 +25,13 @@ GDS_MERGE = klayout -zz -r flow/gds.py -rd lanes_file=$(STRAP_LANES)
 # The layout stages write into the build folder
 LAYOUT_DIR = $(BUILD)
 
-export PNR_THREADS SYNTH_NETLIST CORE_PERIOD CFG_PERIOD LAYOUT_DIR
+export PNR_THREADS SYNTH_NETLIST CORE_PERIOD CFG_PERIOD LAYOUT_DIR LINK_TABLE_BANDS FINAL_SOURCE SRAM_CLOCK_LEAD_MIN
 
 # Layout stages in order, each with the files it reads
-LAYOUT_STAGES = floorplan scan_swap pdn global_place scan_stitch place cts route final
+LAYOUT_STAGES = floorplan scan_swap pdn global_place scan_stitch place cts route route_repair final
+# The final views come from the route stage, or from a repair on routed
+# wires where FINAL_SOURCE=route_repair
+FINAL_SOURCE = route
 floorplan_inputs = $(SYNTH_NETLIST) $(SDC) flow/floorplan.tcl $(FLOW_COMMON) $(PIN_SOURCE)
 scan_swap_inputs = $(BUILD)/floorplan/$(DESIGN).odb $(SDC) flow/scan_swap.tcl $(FLOW_COMMON)
 pdn_inputs = $(BUILD)/scan_swap/$(DESIGN).odb $(SDC) flow/pdn.tcl $(FLOW_COMMON)
@@ -37,7 +40,8 @@ scan_stitch_inputs = $(BUILD)/global_place/$(DESIGN).odb $(SDC) flow/scan_stitch
 place_inputs = $(BUILD)/scan_stitch/$(DESIGN).odb $(SDC) flow/place.tcl $(FLOW_COMMON)
 cts_inputs = $(BUILD)/place/$(DESIGN).odb $(SDC) flow/cts.tcl $(FLOW_COMMON)
 route_inputs = $(BUILD)/cts/$(DESIGN).odb $(SDC) flow/route.tcl $(FLOW_COMMON)
-final_inputs = $(BUILD)/route/$(DESIGN).odb $(SDC) flow/final.tcl $(FLOW_COMMON)
+route_repair_inputs = $(BUILD)/route/$(DESIGN).odb $(SDC) flow/route_repair.tcl $(FLOW_COMMON)
+final_inputs = $(BUILD)/$(FINAL_SOURCE)/$(DESIGN).odb $(SDC) flow/final.tcl $(FLOW_COMMON)
 gds_inputs = $(BUILD)/final/$(DESIGN).def flow/gds.py $(STRAP_LANES)
 picture_inputs = $(BUILD)/place/$(DESIGN).def flow/picture.tcl flow/settings.tcl
 
@@ -64,7 +68,7 @@ final-picture: $(BUILD)/final/$(DESIGN).png
 define hash_rule
 $(BUILD)/$(1)/inputs.sha256: $$($(1)_inputs) layout-hash
 	@mkdir -p $$(@D)
-	@{ $(if $(filter $(SDC),$($(1)_inputs)),echo "periods $(CORE_PERIOD) $(CFG_PERIOD)";) sha256sum $$($(1)_inputs); } > $$@.new
+	@{ $(if $(filter $(SDC),$($(1)_inputs)),echo "periods $(CORE_PERIOD) $(CFG_PERIOD)";) $(if $(and $(LINK_TABLE_BANDS),$(filter global_place,$(1))),echo "link table bands $(LINK_TABLE_BANDS)";) $(if $(and $(filter-out 0,$(SRAM_CLOCK_LEAD_MIN)),$(filter cts,$(1))),echo "SRAM clock lead $(SRAM_CLOCK_LEAD_MIN)";) sha256sum $$($(1)_inputs); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 $(foreach stage,$(LAYOUT_STAGES) gds picture,$(eval $(call hash_rule,$(stage))))
@@ -265,11 +269,15 @@ eco-bench: $(ECO_SOURCE)/design.json
 G175_DIR = $(BUILD)/g175
 G175_CORE_PERIOD = 5.714
 G175_CFG_PERIOD = 11.428
+# Each link table in a band of its own, 480 um wide, at the block's
+# utilization (flow/settings.tcl, placement: link tables)
+G175_LINK_TABLE_BANDS = 480 58
 G175_DESIGN = $(G175_DIR)/design.json
 G175_PINS = $(BUILD)/floorplan/$(DESIGN).def
 G175_MAKE = $(MAKE) --no-print-directory BUILD=$(G175_DIR) RTL_DIR=$(ECO_SOURCE)/rtl SYNTH_DIR=$(G175_DIR)/synth \
-  CORE_PERIOD=$(G175_CORE_PERIOD) CFG_PERIOD=$(G175_CFG_PERIOD) PIN_SOURCE=$(G175_PINS)
-G175_LAYOUT_GOALS = place cts route final gds picture check-floorplan
+  CORE_PERIOD=$(G175_CORE_PERIOD) CFG_PERIOD=$(G175_CFG_PERIOD) PIN_SOURCE=$(G175_PINS) \
+  LINK_TABLE_BANDS="$(G175_LINK_TABLE_BANDS)" FINAL_SOURCE=route_repair SRAM_CLOCK_LEAD_MIN=$(G175_SRAM_LEAD)
+G175_LAYOUT_GOALS = place cts route final gds picture final-picture check-floorplan
 G175_GOALS = synth $(G175_LAYOUT_GOALS)
 G175_SIGNOFF_JOBS = 8
 G175_SIGNOFF = signoff run signoff/$(DESIGN)_175.toml -j $(G175_SIGNOFF_JOBS)

@@ -103,12 +103,12 @@ foreach sram $srams {
   }
   puts [format "cts: %s clocked %.3f ns late and %.3f ns early ahead of its capture flops" \
     [get_full_name $sram] {*}$lead]
-  if {[tcl::mathfunc::min {*}$lead] < 0} {
+  if {[tcl::mathfunc::min {*}$lead] < 0 || [lindex $lead 0] < $SRAM_CLOCK_LEAD_MIN} {
     incr late_srams
   }
 }
 if {$late_srams} {
-  error "cts: $late_srams SRAMs are clocked after their capture flops"
+  error "cts: $late_srams SRAMs are clocked after their capture flops, or less than $SRAM_CLOCK_LEAD_MIN ns ahead at the slow corner"
 }
 
 # Legalize the tree

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
-load_stage route {slow fast} 1
+load_stage $FINAL_SOURCE {slow fast} 1
 
 set reports $RESULTS_DIR/final
 file mkdir $reports

@@ -115,6 +115,19 @@ set PDN_MACRO_OFFSET 5.0
 # repair leaves such edges on long nets. A slew margin of 60 % holds every
 # edge to about 1 ns.
 set PLACE_DENSITY 0.66
+
+# Placement: link tables
+# The sixteen link tables gather in the north-west corner, under the
+# register file's writes, with the lookup multiplexers that read them. Where
+# LINK_TABLE_BANDS gives a width in um and a utilization in percent, the
+# first global placement holds each table in a band of its own there, that
+# wide from the west edge and filled to that utilization, link 0 southmost,
+# as the merges are held at their mouths. Left free, a draw can mix the
+# tables of several links over 350 um of height, and the vertical wires of
+# their lookups then crowd the columns under the TopMetal1 straps, whose via
+# stacks leave 12 vertical tracks of 18 (run r010's route, the grade). The
+# 155 MHz layouts leave it unset; the 175 MHz grade sets it in the Makefile.
+set LINK_TABLE_BANDS [expr {[info exists ::env(LINK_TABLE_BANDS)] ? $::env(LINK_TABLE_BANDS) : ""}]
 set SLEW_MARGIN 60
 set DETAIL_PLACE_MAX_DISPLACEMENT {200 40}
 
@@ -141,6 +154,12 @@ set CTS_MAX_SKEW 0.15
 # hold margin, which the SRAM needs most of at the slow corner. The inputs
 # have several nanoseconds of setup slack to give.
 set SRAM_CLOCK_LEAD 0.5
+
+# The tree stage stops where an SRAM is clocked after its capture flops at
+# either corner, or less than SRAM_CLOCK_LEAD_MIN ahead of them at the slow
+# corner. The 175 MHz grade's Makefile sets that to 0.45 ns, because its
+# read paths need the lead. The 155 MHz layouts leave it at 0.
+set SRAM_CLOCK_LEAD_MIN [expr {[info exists ::env(SRAM_CLOCK_LEAD_MIN)] ? $::env(SRAM_CLOCK_LEAD_MIN) : 0}]
 
 # The cfg tree ends earlier than the core tree, so a chain of these buffers
 # at its root delays it to the core tree's mean insertion delay.
@@ -172,6 +191,15 @@ set ROUTE_CONGESTION_ROUNDS 100
 
 # Repair on global routes
 set ROUTE_SETUP_MARGIN 0.03
+
+# Repair on routed wires
+# Where FINAL_SOURCE names the route_repair stage, as the 175 MHz grade's
+# Makefile does, the routed database is repaired on extracted wires, each
+# corner's scaled as in the final views, and the changed nets are routed
+# again before the fill. The 155 MHz layouts take the final views from the
+# route stage.
+set FINAL_SOURCE [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route"}]
+set ROUTED_SETUP_MARGIN 0.03
 
 # Antennas
 set ANTENNA_CELL sg13g2_antennanp
