@@ -310,25 +310,42 @@ G175_SRAM_LEAD = 0.45
 G175_SRAM_CHECK = SRAM_CLOCK_LEAD_MIN=$(G175_SRAM_LEAD) CORE_PERIOD=$(G175_CORE_PERIOD) CFG_PERIOD=$(G175_CFG_PERIOD) \
   LAYOUT_DIR=$(G175_DIR) $(PNR) scripts/check_sram_clock.tcl
 
-.PHONY: g175-check-sram-clock check-sram-clock-fails
+.PHONY: g175-check-sram-clock g175-check-sram-clock-final check-sram-clock-fails
+# The routed grade is checked with its extracted slow-corner wires
+g175-check-sram-clock-final: g175-final
+	@SRAM_CHECK_DB=$(G175_DIR)/final/$(DESIGN).odb SRAM_CHECK_SPEF=$(G175_DIR)/final/$(DESIGN)_slow.spef \
+	 $(G175_SRAM_CHECK) > $(G175_DIR)/final/sram_clock.log 2>&1; status=$$?; \
+	 grep "^check_sram_clock:" $(G175_DIR)/final/sram_clock.log | tail -17; test $$status -eq 0
+
+
 g175-check-sram-clock: g175-cts
 	@SRAM_CHECK_DB=$(G175_DIR)/cts/$(DESIGN).odb $(G175_SRAM_CHECK) > $(G175_DIR)/cts/sram_clock.log 2>&1; status=$$?; \
 	 grep "^check_sram_clock:" $(G175_DIR)/cts/sram_clock.log | tail -17; test $$status -eq 0
 
+# Two cases: a delay cell ahead of every SRAM clock leaves each one behind
+# its capture flops, and two small buffers leave most of them ahead by less
+# than the grade's lead. Each must fail the check.
+SRAM_LATE_CASES = delay:sg13g2_dlygate4sd3_1 buffers:sg13g2_buf_1,sg13g2_buf_1
 check-sram-clock-fails: g175-cts
 	@mkdir -p $(G175_DIR)/sram_clock_fails
-	@SRAM_CHECK_DB=$(G175_DIR)/cts/$(DESIGN).odb SRAM_CHECK_LATE_DB=$(G175_DIR)/sram_clock_fails/$(DESIGN).odb \
-	 CORE_PERIOD=$(G175_CORE_PERIOD) CFG_PERIOD=$(G175_CFG_PERIOD) LAYOUT_DIR=$(G175_DIR) \
-	 $(PNR) scripts/late_sram_clock.tcl > $(G175_DIR)/sram_clock_fails/late.log 2>&1 || \
-	 { tail -5 $(G175_DIR)/sram_clock_fails/late.log; exit 1; }
-	@SRAM_CHECK_DB=$(G175_DIR)/sram_clock_fails/$(DESIGN).odb $(G175_SRAM_CHECK) \
-	   > $(G175_DIR)/sram_clock_fails/check.log 2>&1; status=$$?; \
-	 grep "SRAMs lead" $(G175_DIR)/sram_clock_fails/check.log; \
-	 if [ $$status -eq 1 ] && grep -q "^check_sram_clock: 16 of 16 SRAMs lead" $(G175_DIR)/sram_clock_fails/check.log; then \
-	   echo "check-sram-clock-fails: every late SRAM clock failed as it must"; \
-	 else \
-	   echo "check-sram-clock-fails: MISSED, exit $$status"; exit 1; \
-	 fi
+	@missed=0; \
+	 for entry in $(SRAM_LATE_CASES); do \
+	   case=$${entry%%:*}; cells=$$(echo $${entry#*:} | tr , ' '); \
+	   SRAM_CHECK_DB=$(G175_DIR)/cts/$(DESIGN).odb SRAM_CHECK_LATE_DB=$(G175_DIR)/sram_clock_fails/$$case.odb \
+	   SRAM_CHECK_LATE_CELLS="$$cells" CORE_PERIOD=$(G175_CORE_PERIOD) CFG_PERIOD=$(G175_CFG_PERIOD) LAYOUT_DIR=$(G175_DIR) \
+	     $(PNR) scripts/late_sram_clock.tcl > $(G175_DIR)/sram_clock_fails/$$case.late.log 2>&1 || \
+	     { tail -5 $(G175_DIR)/sram_clock_fails/$$case.late.log; exit 1; }; \
+	   SRAM_CHECK_DB=$(G175_DIR)/sram_clock_fails/$$case.odb $(G175_SRAM_CHECK) \
+	     > $(G175_DIR)/sram_clock_fails/$$case.log 2>&1; status=$$?; \
+	   summary=$$(grep "SRAMs lead" $(G175_DIR)/sram_clock_fails/$$case.log); \
+	   echo "check-sram-clock-fails: $$case: $$summary"; \
+	   if [ $$status -eq 1 ] && echo "$$summary" | grep -q "^check_sram_clock: [1-9][0-9]* of 16 SRAMs lead"; then \
+	     echo "check-sram-clock-fails: $$case failed as it must"; \
+	   else \
+	     echo "check-sram-clock-fails: $$case MISSED, exit $$status"; missed=$$(( missed + 1 )); \
+	   fi; \
+	 done; \
+	 test $$missed -eq 0
 
 # Time the placed grade by path class
 # The table has the rows of the sign-off command's endpoint table, so that
