@@ -361,10 +361,43 @@ g175-place-timing: g175-place
 	python3 scripts/timing_classes.py --table $(G175_TIMING_DIR)/sta.tsv --near-list $(G175_TIMING_DIR)/near.txt \
 	  | tee $(G175_TIMING_DIR)/classes.txt
 
+# Checks of the grade's netlists and layout
+# The grade's synthesis and final netlist are proved equal to the revision's
+# RTL, its routed layout shifts a pattern through every chain, and its
+# netlists run the four-state reset test.
+G175_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_175
+.PHONY: signoff-run-175 equiv-g175 scan-shift-g175 check-resets-g175 four-state-g175
+signoff-run-175: g175-gds
+	$(G175_SIGNOFF) $(SIGNOFF_FLAGS) --out $(G175_SIGNOFF_DIR)
+
+equiv-g175: g175-final
+	@$(G175_MAKE) equiv-final FINAL_NETLIST=$(G175_DIR)/final/$(DESIGN).v \
+	  EQUIV_FINAL_DIR=$(shell readlink -f $(BUILD))/g175/equiv_final
+
+scan-shift-g175: g175-final
+	@$(G175_MAKE) scan-shift PLACED_DB=$(G175_DIR)/final/$(DESIGN).odb \
+	  SCAN_CHAIN_ORDER=$(G175_DIR)/scan_stitch/scan_chains.txt SCAN_SIM_DIR=$(G175_DIR)/scan_sim
+
+check-resets-g175: g175-synth
+	python3 scripts/check_shared_resets.py --liberty $(SLOW_CELL_LIB) --liberty $(SLOW_SRAM_LIB) $(G175_DIR)/synth/$(DESIGN).v
+
+four-state-g175: scan-shift-g175
+	@$(G175_MAKE) four-state FOUR_STATE_VIEWS="rtl netlist placed" \
+	  SCAN_SIM_DIR=$(G175_DIR)/scan_sim FOUR_STATE_DIR=$(G175_DIR)/four_state
+
 # Hand-off views of each revision
-VIEW_REVISIONS = base eco
+VIEW_REVISIONS = base eco g175
 base_layout = $(BUILD)/final
 eco_layout = $(BUILD)/eco
+g175_layout = $(BUILD)/g175/final
+# Each revision's sign-off configuration, whose mode func gives the periods
+# that check-views holds the views to, and the periods its view sessions use
+base_config = signoff/$(DESIGN).toml
+eco_config = signoff/$(DESIGN)_eco.toml
+g175_config = signoff/$(DESIGN)_175.toml
+base_periods = CORE_PERIOD=$(CORE_PERIOD) CFG_PERIOD=$(CFG_PERIOD)
+eco_periods = $(base_periods)
+g175_periods = CORE_PERIOD=$(G175_CORE_PERIOD) CFG_PERIOD=$(G175_CFG_PERIOD)
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
 VIEW_THREADS = 4
@@ -401,7 +434,7 @@ $(BUILD)/views/$(1)/inputs.sha256: $(view_inputs) views-hash
 	@for file in $(addprefix $($(1)_layout)/,$(view_layout)); do \
 	   test -s $$$$file || { echo "views: $$$$file is missing, so the $(1) revision has no views"; exit 1; }; \
 	 done
-	@sha256sum $(view_inputs) $(addprefix $($(1)_layout)/,$(view_layout)) > $$@.new
+	@{ echo "$$($(1)_periods)"; sha256sum $(view_inputs) $(addprefix $($(1)_layout)/,$(view_layout)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "views: $(1) inputs changed"; fi
 endef
 
@@ -420,7 +453,7 @@ $(BUILD)/views/$(1)/$(2): $(BUILD)/views/$(1)/inputs.sha256
 	@echo "views: $(1) $(2), starting with $$(PNR_THREADS) threads"
 	@rm -f $$@
 	@start=$$$$(date +%s); \
-	 VIEWS_SOURCE=$($(1)_layout) VIEWS_DIR=$(BUILD)/views/$(1) $(3) \
+	 VIEWS_SOURCE=$($(1)_layout) VIEWS_DIR=$(BUILD)/views/$(1) $$($(1)_periods) $(3) \
 	   $$(PNR) flow/views.tcl > $(BUILD)/views/$(1)/$(4).log 2>&1; status=$$$$?; \
 	 echo "views: $(1) $(2), exit $$$$status after $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/views/$(1)/$(4).log; \
 	 test $$$$status -eq 0 && test -s $$@ || { tail -20 $(BUILD)/views/$(1)/$(4).log; exit 1; }
@@ -438,7 +471,8 @@ check-views-$(1):
 	@mkdir -p $(BUILD)/views/$(1)
 	@for part in block netlist; do \
 	   echo "check-views: $(1) $$$$part views"; \
-	   VIEWS_DIR=$(BUILD)/views/$(1) VIEWS_CHECK=$$$$part $$(PNR) scripts/check_views.tcl \
+	   VIEWS_DIR=$(BUILD)/views/$(1) VIEWS_CHECK=$$$$part VIEWS_CONFIG=$($(1)_config) $$($(1)_periods) \
+	     $$(PNR) scripts/check_views.tcl \
 	     > $(BUILD)/views/$(1)/check_$$$$part.log 2>&1; status=$$$$?; \
 	   grep "^check_views:" $(BUILD)/views/$(1)/check_$$$$part.log; \
 	   test $$$$status -eq 0 || exit 1; \
@@ -515,6 +549,25 @@ check-gds-view-fails:
 	 echo "check-gds-view-fails: $$missed of $(words $(GDS_FAIL_CASES)) broken inputs missed"; \
 	 test $$missed -eq 0
 
+# Show that the view check fails on views timed at another period
+# The base revision's views, written at 155 MHz, are held to the 175 MHz
+# grade's configuration, and the netlist part must fail on the func
+# constraints' periods.
+.PHONY: check-views-period-fails
+check-views-period-fails: PNR_THREADS = $(VIEW_THREADS)
+check-views-period-fails:
+	@test -s $(BUILD)/views/base/$(DESIGN)_func.sdc || \
+	 { echo "check-views-period-fails: no base views in $(BUILD)/views/base, run make views-base"; exit 1; }
+	@mkdir -p $(BUILD)/views/period_fails
+	@VIEWS_DIR=$(BUILD)/views/base VIEWS_CHECK=netlist VIEWS_CONFIG=$(g175_config) \
+	   $(PNR) scripts/check_views.tcl > $(BUILD)/views/period_fails/check.log 2>&1; \
+	 status=$$?; grep "check_views: FAIL" $(BUILD)/views/period_fails/check.log; \
+	 if [ $$status -eq 1 ] && grep -q "^check_views: FAIL sdc.func:" $(BUILD)/views/period_fails/check.log; then \
+	   echo "check-views-period-fails: the view check failed on the func periods as it must"; \
+	 else \
+	   echo "check-views-period-fails: MISSED, exit $$status"; exit 1; \
+	 fi
+
 # Hold both revisions' fill to the deck's filler width and space
 # The deck's extra rules judge the fill too, but run for over an hour; this
 # check takes a minute a revision. check-fill-fails shows it failing on two
@@ -556,19 +609,22 @@ reference:
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j 8
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-function-eco ci-early
+.PHONY: ci ci-function ci-function-eco ci-function-175 ci-early
 ci-function:
 	$(SIGNOFF) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
 ci-function-eco: $(ECO_SOURCE)/design.json
 	signoff run signoff/$(DESIGN)_eco.toml -j 8 --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_eco
 
+ci-function-175: $(G175_DESIGN)
+	$(G175_SIGNOFF) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_175
+
 ci-early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
 # Run every CI step, the layout at full size as far as the flow goes
 ci: reference ci-function four-state check-resets place check-floorplan scan-shift four-state-placed ci-early check-layout equiv equiv-final \
-  eco-bench ci-function-eco eco scan-shift-eco equiv-eco
+  eco-bench ci-function-eco eco scan-shift-eco equiv-eco ci-function-175
 	@echo "ci: every step passed"
 
 # Four-state run of the placed netlist that make scan-shift writes
@@ -620,4 +676,6 @@ four-state-eco: $(ECO_NETLIST)
 signoff:
 	$(MAKE) -k signoff-run check-floorplan check-layout scan-shift four-state four-state-placed check-resets \
 	  equiv-final eco signoff-run-eco eco-bench scan-shift-eco four-state-eco check-resets-eco equiv-eco \
-	  check-generated views check-views check-gds-view-fails check-fill check-fill-fails
+	  check-generated signoff-run-175 g175-check-sram-clock g175-check-sram-clock-final check-sram-clock-fails equiv-g175 scan-shift-g175 \
+	  four-state-g175 check-resets-g175 views check-views check-gds-view-fails check-views-period-fails \
+	  check-fill check-fill-fails

@@ -24,6 +24,31 @@ proc read_view {key command} {
   }
 }
 
+# Read the periods of mode func from the revision's sign-off configuration
+# The configuration's [[mode]] entry named func gives them as CORE_PERIOD
+# and CFG_PERIOD in its vars.
+set config $::env(VIEWS_CONFIG)
+set core_period ""
+set cfg_period ""
+if {[file readable $config]} {
+  set file [open $config r]
+  set text [read $file]
+  close $file
+  foreach entry [lrange [split [string map {"\[\[mode\]\]" \x01} $text] \x01] 1 end] {
+    set entry [lindex [split [string map {"\n\[" \x02} $entry] \x02] 0]
+    if {[regexp {(?n)^name\s*=\s*"func"} $entry]} {
+      regexp {CORE_PERIOD\s*=\s*"([0-9.]+)"} $entry -> core_period
+      regexp {CFG_PERIOD\s*=\s*"([0-9.]+)"} $entry -> cfg_period
+    }
+  }
+}
+if {$core_period eq "" || $cfg_period eq ""} {
+  result config 0 "$config gives no CORE_PERIOD and CFG_PERIOD for mode func"
+  puts "check_views: the $part views in $views failed"
+  exit 1
+}
+result config 1 "$config: mode func at core_clk $core_period ns, cfg_clk $cfg_period ns"
+
 # Check that every view of this part is there
 set names(block) [list $DESIGN_NAME.lef ${DESIGN_NAME}_slow.lib ${DESIGN_NAME}_fast.lib]
 set names(netlist) [list $DESIGN_NAME.gds $DESIGN_NAME.v ${DESIGN_NAME}_slow.spef ${DESIGN_NAME}_fast.spef \
@@ -178,7 +203,7 @@ if {$part eq "block"} {
   read_view link {link_design views_top}
 
   # Constrain the top at the block's period and port budgets
-  create_clock -name core_clk -period 6.45 [get_ports core_clk]
+  create_clock -name core_clk -period $core_period [get_ports core_clk]
   set_input_delay 3.2 -clock core_clk [get_ports frame_sync]
   set_output_delay 2.9 -clock core_clk [get_ports sector_valid*]
 
@@ -250,7 +275,18 @@ if {$part eq "netlist"} {
     }
     read_view sdc.$mode [list read_sdc -mode $mode $views/${DESIGN_NAME}_$mode.sdc]
     set periods [lmap clock [all_clocks] {string cat "[get_name $clock] [get_property $clock period] ns"}]
-    result sdc.$mode [expr {[llength $periods] == 2}] [join $periods {, }]
+    set passed [expr {[llength $periods] == 2}]
+    # The func constraints run at the configuration's periods
+    if {$mode eq "func"} {
+      foreach {name period} [list core_clk $core_period cfg_clk $cfg_period] {
+        set clock [get_clocks -quiet $name]
+        if {$clock eq "" || abs([get_property $clock period] - $period) > 1e-4} {
+          set passed 0
+          lappend periods "not $period ns for $name as $config gives"
+        }
+      }
+    }
+    result sdc.$mode $passed [join $periods {, }]
   }
 
   # Check that the parasitics cover the netlist

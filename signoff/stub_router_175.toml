@@ -21,7 +21,10 @@ name = "shift"
 sdc = ["constraints/stub_router.sdc"]
 
 # Large IHP blocks leave out the deck's extra rules, as a release of over
-# 10,000 cells does. Density is checked on the filled layout.
+# 10,000 cells does. They run outside make signoff, in a configuration of
+# their own that differs in this key and in patience only, because they take
+# about two hours and 24 GB beside a whole run's 33 GB. Density is checked
+# on the filled layout.
 [decks]
 density = true
 extra_rules = false
