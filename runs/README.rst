@@ -21,6 +21,9 @@ r008  2237555  4        sign-off       +0.334    0.00      +0.035     0         
 r009  2237555  4        sign-off       +0.325    0.00      +0.035     0             0    2,767,014
 r010  bf572be  4        clock tree     +0.124    0.00      +0.035     1             -    3,432,802
 r011  fdd7cde  4        extra rules    not run   not run   not run    not run       0    not run
+r012  c39e400  4        extra rules    not run   not run   not run    not run       0    not run
+r013  c39e400  4        sign-off       +0.334    0.00      +0.035     0             0    2,759,800
+r014  -        4        sign-off       +0.146    0.00      +0.068     0             0    2,778,000
 ====  =======  =======  =============  ========  ========  =========  ============  ===  ============
 
 The synthesis slack of r001 is the synthesis tool's own estimate with ideal
@@ -35,7 +38,14 @@ deck's density rules on the filled layouts. r010 is the 175 MHz grade,
 timed at 5.714 ns by the flow after its clock tree, with the global route's
 overflow from the route stage that it stopped and the area at placement.
 r011 is the drc check alone, with the deck's extra rules, on the base
-revision's layout with the fill of commit fdd7cde.
+revision's layout with the fill of commit fdd7cde, and r012 the same on the
+fill-threshold revision's layout. r013 is release 1.2, both revisions built
+and signed off with ``--release`` in one command; its row gives the base
+revision, and the fill-threshold revision's figures equal r009's. r014 is the 175 MHz
+grade's first whole sign-off run at 5.714 ns, which passed every check but
+the record of its figures. r013 is the first run on the present machine.
+r014 ran before it on the earlier machine, from a commit that the history
+does not keep, and commit 23bbe9e rebuilds its GDS byte for byte.
 
 Records:
 
@@ -47,3 +57,6 @@ Records:
 * r008 and r009: `Release 1.1 <r008_release_1_1.rst>`_
 * r010: `Trial of the 175 MHz grade <r010_175_trial.rst>`_
 * r011: `The deck's extra rules <r011_extra_rules.rst>`_
+* r012: `The deck's extra rules on the fill-threshold revision <r012_extra_rules_eco.rst>`_
+* r013: `Release 1.2 <r013_release_1_2.rst>`_
+* r014: `The 175 MHz grade routed and signed off <r014_175_routed.rst>`_
