@@ -511,3 +511,102 @@ the review.
        to 0.606 ns in run r010, with placement estimates), and
        ``make check-sram-clock-fails``, in which every SRAM clock held back
        by a delay cell fails. The check has not run on a routed grade yet.
+
+Review of the grade's change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the grade had routed, a second review read only the requirements, the
+specification, the plan's section Speed grade 175 MHz and the change since
+release 1.1 (constraints, flow, the grade's sign-off configuration and
+scripts, and the revision's RTL patch), at a state of the grade's branch
+that the history does not keep, before the fixes below. It timed the routed
+grade that the branch's flow built then, from its final database and
+extracted parasitics, and changed the layout only in memory for G4; its
+figures are of that layout, not of run r014's. G4 to G10 are its findings.
+
+It found these clean on that layout: hold into the SRAMs at the fast corner
++0.166 ns (``read_enable`` to ``A_REN``), hold out of the SRAMs +1.488 ns,
+setup into the SRAMs +2.695 ns and the read +0.179 ns at the slow corner;
+the two clocks timed as synchronous with no multicycle or false path between
+or inside them (worst ``cfg_clk`` to ``core_clk`` setup +0.192 ns, hold
++0.240 ns); shift mode at 40 ns with hold +0.072 ns and 27,754 flops on 32
+chains, none mixing the clocks; and the revision's removal nets present and
+timed, with no stale exception, constant or size lock on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - G4
+     - serious
+     - The clock tree stage stopped only where an SRAM was clocked after
+       its capture flops. With two ``sg13g2_buf_1`` put ahead of every SRAM
+       clock, the leads fell to 0.355 to 0.454 ns, the stage's own test
+       still passed, and 64 read endpoints failed at the slow corner (worst
+       -0.016 ns, sector 3 bank 1). The 0.45 ns check was a separate target
+       that no rule depended on, and its failing case (a delay cell) only
+       pushed the lead below zero.
+     - The tree stage stops where an SRAM leads its capture flops by less
+       than ``SRAM_CLOCK_LEAD_MIN`` at the slow corner, 0.45 ns for the
+       grade and 0 for the 155 MHz layouts, which rebuild byte for byte.
+       Asked for 0.7 ns on the grade, the stage stopped.
+     - ``make check-sram-clock-fails``, whose second case puts two
+       ``sg13g2_buf_1`` ahead of every SRAM clock (leads 0.326 to
+       0.428 ns) and must fail; ``make g175-check-sram-clock-final`` on the
+       routed grade (0.558 to 0.657 ns), both in ``make signoff``
+   * - G5
+     - moderate
+     - The plan gave the read class about +0.23 ns at a lead of 0.45 ns.
+       The setup check takes the early-derated capture clock against the
+       late-derated launch clock below their common point, which costs
+       another 0.11 to 0.17 ns. Zero read slack needs a lead of 0.33 to
+       0.39 ns, and at a lead of 0.447 ns the read stood at +0.075 ns.
+     - The plan's sum includes the clock path's derates. The rule stays at
+       0.45 ns, which keeps the read class above zero, and the tree asks for
+       0.5 ns.
+     - The read class of the grade's sign-off run
+   * - G6
+     - serious
+     - ``make signoff`` built and signed off the two 155 MHz revisions only:
+       no whole sign-off run, equivalence proof, scan shift, four-state run
+       or SRAM lead check of the grade.
+     - ``make signoff`` builds the grade and runs its sign-off
+       configuration, ``equiv-g175``, ``scan-shift-g175``,
+       ``four-state-g175``, ``check-resets-g175`` and both SRAM lead checks.
+     - The release command on a fresh clone
+   * - G7
+     - moderate
+     - The views step of ``make signoff`` covered the grade, but nothing in
+       that command built the grade's final layout, so on a clean checkout
+       the grade's views would fail. Found by reading the rules, not run.
+     - The grade's sign-off run, which builds its GDS, comes ahead of the
+       views in ``make signoff``.
+     - The release command on a fresh clone
+   * - G8
+     - serious
+     - The grade has its own GDS but had no configuration with the deck's
+       extra rules, so they would never run on it.
+     - ``signoff/stub_router_175_extra.toml``, which differs from the
+       grade's sign-off configuration in ``extra_rules`` and ``patience``
+       only.
+     - The grade's extra-rules run
+   * - G9
+     - suspicion
+     - The repair stage on routed wires adds cells and routes again, but
+       did not check global-route overflow afterwards. No failing case.
+     - The stage routes every net globally again before detailed routing
+       and stops on any gcell edge over capacity (none on the grade).
+     - The stage's own check, in every build of the grade
+   * - G10
+     - minor
+     - The plan said that the grade's margins need changes to the logic and
+       listed RTL levers, but the change holds no RTL change. The grade
+       closes with the link tables' bands and the repair stage on routed
+       wires, which the plan did not mention.
+     - The plan's section describes what the grade was built with.
+     - Not a test

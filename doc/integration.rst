@@ -296,3 +296,34 @@ diffusion area given for one pin (``scan_in[5]``), and its timing models,
 parasitics, netlist and GDS are its own. The chip needs no new connection
 for it. Software that must tell the revisions apart writes a nonzero value
 into the field and reads it back, because the base revision returns 0 there.
+
+175 MHz grade
+-------------
+
+The 175 MHz grade is the fill-threshold revision built for faster links.
+Its macro is also named ``stub_router``, so a chip takes one grade or the
+other, and the chip's floorplan takes either unchanged.
+
+==========================  ==============================  ==============================
+Item                        155 MHz revisions               175 MHz grade
+==========================  ==============================  ==============================
+``core_clk``                155 MHz (6.45 ns)               175 MHz (5.714 ns)
+``cfg_clk``                 77.5 MHz (12.9 ns)              87.5 MHz (11.428 ns)
+Clock relation and skew     divided by two, 100 ps          divided by two, 100 ps
+Port budgets                2.6, 3.2, 2.9 and 6.5 ns        2.6, 3.2, 2.9 and 6.5 ns
+Power at the workload       127.4 and 127.3 mW (r013)       142.5 mW (run r014)
+Static drop in the block    0.11% (r008, r009)              0.125% (run r014)
+Views                       ``build/views/base``, ``eco``   ``build/views/g175``
+==========================  ==============================  ==============================
+
+The outline, the pins and their layers, the supply pins, the TopMetal2
+strap lanes, the SRAM positions, the scan chains and the shift period are
+the same in both grades. The register map and the function are the
+fill-threshold revision's, cycle for cycle. The grade's timing models,
+netlist, parasitics, GDS and constraint files are its own, and its func
+constraints carry the grade's periods, which ``make check-views`` holds to
+the grade's sign-off configuration. Use the grade's views at its periods
+only. The chip's supply must carry the grade's higher current, about 12%
+more than the 155 MHz revisions', within the same drop share. The grade is
+not signed off yet (its first whole sign-off run, r014, failed only the
+record of its figures), and its extra rules have not run.

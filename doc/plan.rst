@@ -428,8 +428,10 @@ The grade implements the fill-threshold revision, the function that ships.
 It is built from the revision's RTL (the base RTL with the revision's RTL
 change applied) by the whole flow, from synthesis to GDS, in a build folder
 of its own. It is not an engineering change on a routed layout, because
-its margins need changes to the logic, the placement and the clock tree
-(see Margins by class). Its level and configuration are ``stub_router_175``.
+its placement and clock tree are its own. The levers of Margins by class
+that change the RTL were held back until a routed run showed a class that
+the layout could not close, and the routed grade met its periods without
+them (see Route and repair). Its level and configuration are ``stub_router_175``.
 ``signoff/stub_router_175.toml`` includes the specification's limits for
 the grade (``signoff/stub_router_175.limits.toml``), which are locked and
 hold the two shorter periods with every other limit of the 155 MHz grade.
@@ -556,8 +558,11 @@ Read data leaves the SRAM about 5.17 ns after its clock at the slow corner,
 for the slews and loads at the capture flops, and 5.43 ns with the 5% late
 derate. With about 0.30 ns of setup at the capture flop and 0.2 ns of
 uncertainty, a read needs about 5.93 ns when the SRAM clock pin and the
-capture flops' clock pins are aligned. That leaves about -0.22 ns at
-5.714 ns, and sets a ceiling of about 169 MHz for a tree that aligns them.
+capture flops' clock pins are aligned. The setup check also takes the
+capture clock early-derated and the SRAM's clock late-derated below their
+common point, which costs another 0.11 to 0.17 ns, so an aligned read needs
+about 6.09 ns. That leaves about -0.38 ns at 5.714 ns, and sets a ceiling
+of about 164 MHz for a tree that aligns them.
 
 At 6.45 ns the same sum gives about +0.52 ns, and run r006 measured
 +0.911 ns, because the clock tree stage asks for each SRAM clock 0.5 ns
@@ -567,9 +572,10 @@ clocked after its capture flops, as the 155 MHz rule (section SRAM read and
 write timing) asks, so a tree that gave less lead would still pass it.
 
 For the 175 MHz grade, the clock tree must put each SRAM clock pin at least
-0.45 ns before the clock pins of its capture flops at the slow corner, and
-the stage must stop below that,
-which gives the read class about +0.23 ns. The into-SRAM class pays the
+0.45 ns before the clock pins of its capture flops at the slow corner
+(late arrivals), and the stage stops below that (``SRAM_CLOCK_LEAD_MIN``).
+Zero read slack needs a lead of 0.33 to 0.39 ns, so the rule keeps the read
+class at about +0.07 ns, and the tree asks for 0.5 ns. The into-SRAM class pays the
 same 0.45 ns, from +3.362 ns to about +2.91 ns. The capture hold, +1.483 ns
 at the fast corner in r006, loses less than that, because clock path
 delays are shorter at the fast corner. Hold at the SRAM inputs can only
@@ -592,6 +598,30 @@ lookup, 7 elsewhere). None is captured by ``cfg_clk``. The trial also placed the
 5.714 ns and reports the merge class, the threshold paths and a
 ``cfg_clk`` to ``cfg_clk`` class apart.
 
+Route and repair
+~~~~~~~~~~~~~~~~
+
+The grade's first route left one gcell edge one track over capacity. The
+last edges to run out lie in columns under the TopMetal1 straps, whose via
+stacks leave 12 vertical tracks of 18, but the demand comes from the
+north-west corner, where the sixteen link tables stand under the register
+file's writes with the lookup multiplexers that read them. The grade's
+placement mixed the tables of several links over 350 um of height, where
+the 155 MHz layout had given each a band about 90 um tall. The grade's
+first global placement therefore holds each table in a band of its own,
+480 um wide from the west edge at the block's 58%, link 0 southmost, and
+the second placement releases the bands (``LINK_TABLE_BANDS``). Over three
+placement draws the route then had no overflow.
+
+After detailed routing, extraction can show what the global routes hid, such
+as a small gate driving a long net. The grade's ``route_repair`` stage
+repairs the routed block on extracted wires, each corner scaled as in the
+final views, routes the changed nets again, and stops on any overflow,
+router marker or antenna violation. Both settings and the SRAM clock lead
+of the tree stage are set by the grade's make alone, so the 155 MHz layouts
+rebuild byte for byte. Run r014 gives the figures and the class table of
+the routed grade, whose worst class is the link lookup at +0.146 ns.
+
 Power
 ~~~~~
 
@@ -599,7 +629,7 @@ Run r009 measured 127.2 mW at the workload's activity (127.4 mW in r006 and
 r008). At the same activity per cycle, dynamic power scales with the clock.
 Taking all of it as dynamic, the grade draws
 127.2 mW x 175 / 155 = 143.6 mW, about 144 mW. Leakage does not scale and the runs do not give it apart,
-so the figure is slightly high for the same netlist, and the cells that the
-levers add raise it again. The static drop scales in the same way, from
+so the figure is slightly high for the same netlist. Run r014 measured
+142.5 mW on the routed grade, and a static drop of 0.125%. The static drop scales in the same way, from
 0.11% (1.33 mV in r009) to about 0.12% (1.5 mV), far inside the block's 2%
 share of the specification's 3%.
