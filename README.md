@@ -18,25 +18,18 @@ change added to the base layout in black.
 
 ## Status
 
-Both revisions are signed off for release 1.1. One
-`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit 2237555 with
-an empty `build/` built both, and the sign-off command gave SIGNOFF PASS for
-each configuration (`signoff/stub_router.toml`, run r008, and
-`signoff/stub_router_eco.toml`, run r009), with the deck's density rules.
-Every own check and the views' read-back passed in the same command, which
-took 1 h 57 min. The release runs (`signoff run ... --release`) on that build
-gave SIGNOFF PASS for the base revision (30 passed) and for the
-fill-threshold revision (31 passed). The pending list, `tb/pending`, is
+Both revisions are signed off for release 1.2. One
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit c39e400
+with an empty `build/` built both, and the sign-off command gave SIGNOFF
+PASS with the lock judged and no recorded figure moved, for
+`signoff/stub_router.toml` (30 passed) and `signoff/stub_router_eco.toml`
+(31 passed), in run r013. Every own check and the views' read-back passed in
+the same command, which took 3 h 28 min. The release build's GDS files have
+the checksums on which the deck's extra rules passed (runs r011 and r012,
+862 rules and density, no marker). The pending list, `tb/pending`, is
 empty.
 
-Release 1.2 is in preparation and is not made yet. Since release 1.1 the GDS
-merge drops the fill pieces that broke the deck's extra rules, writes no
-time stamps, and the abstracts obstruct the top metals where the GDS has
-fill. The base revision's current layout passes the deck's extra rules
-(run r011); the fill-threshold revision's extra-rules run and the release
-runs have not run on the current commit.
-
-| Target | Specification | Base revision (r008) | Fill-threshold revision (r009) |
+| Target | Specification | Base revision (r013) | Fill-threshold revision (r013) |
 |---|---|---|---|
 | core_clk, slow corner | 6.45 ns, 200 ps setup uncertainty, 5% OCV | +0.334 ns setup slack | +0.325 ns setup slack |
 | cfg_clk | 12.9 ns, synchronous to core_clk | included in the slack above | included in the slack above |
@@ -50,12 +43,13 @@ runs have not run on the current commit.
 | Change after freeze | at most 1% of the 129,550 placed cells | not applicable | 1,265 cells changed: 977 added, 288 removed, none resized or moved |
 | Global-route overflow | 0 | 0 | 0 |
 | Pin-access DRC at macro pins | 0 | 0 router markers at SRAM pins | 0 router markers |
-| DRC and LVS | no marker, no waiver | pass, with the density rules; extra rules not read | pass, with the density rules; extra rules not read |
+| DRC and LVS | no marker, no waiver | pass, with the density rules; extra rules pass (r011) | pass, with the density rules; extra rules pass (r012) |
 | Static IR drop | 3% (2% the block's share) | 0.11% (1.32 mV) | 0.11% (1.33 mV) |
 | Equivalence | netlist equal to the RTL | proved | proved against the patched RTL |
 
-The figures come from the sign-off runs r008 and r009 on commit 2237555
-(release 1.1);
+The figures come from run r013 on commit c39e400 (release 1.2), whose record
+check found them equal to those of runs r008 and r009 (release 1.1), and the
+extra rules from runs r011 and r012;
 `runs/` has the table of runs and a record of each, with the worst paths by
 class.
 
@@ -77,30 +71,45 @@ the chip's strap lanes, which the GDS read-back checks.
 
 Open, and listed here because no check fails on them:
 
-- The deck's extra rules have not run on the fill-threshold revision's
-  current layout. On the base revision's they passed (run r011, 2 h, about
-  23 GB). Their configurations (`signoff/stub_router_extra.toml` and
-  `signoff/stub_router_eco_extra.toml`) differ from the sign-off ones in
-  `extra_rules` and `patience`. An extra-rules run must run alone, outside
-  `make signoff`, because a whole run beside it would not fit in memory
-  (records r008, section Extra rules, and r011). The sign-off command leaves
-  them out at a release of over 10,000 cells. The stricter antenna deck was
-  not run.
-- Activ density is 35.8% against a minimum of 35%, with no Activ fill.
+- The deck's extra rules run outside `make signoff`, in configurations of
+  their own (`signoff/stub_router_extra.toml` and
+  `signoff/stub_router_eco_extra.toml`, which differ from the sign-off ones
+  in `extra_rules` and `patience`), because a whole run beside them would not
+  fit in memory (records r008, section Extra rules, r011 and r012). They
+  passed on both revisions' current layouts (r011 and r012, about 2 h and
+  24 GB each). The sign-off command leaves them out at a release of over
+  10,000 cells.
+- The stricter antenna deck (the kit's antenna deck with a driver counted
+  only where it joins on the gate's own layer) was not run on either
+  revision. The sign-off command's antenna check and the kit's deck pass;
+  the stricter deck takes over half an hour a revision and has not been
+  scheduled.
+- Activ density is 35.8% against a minimum of 35%. The density deck passes,
+  and the merge adds no Activ fill, which has not been tried. A chip whose
+  Activ density is low around the block may need Activ fill of its own.
 - In the fill-threshold revision a removal takes its cycle's grant, so when
   outer-layer stubs crowd the grant the reserved slots fill slowly (see
   section Throughput of the Fill-threshold revision document).
 - Two configuration writes can't have overlapping windows in this design, so
   the testbench's path for overlapping windows has not run with overlap.
-- The revision's bench used 35.5 s of its 40 s of processor time in the
-  release build, with a sign-off run beside it, and its `config_window`
-  run ends 400 cycles short of the watchdog.
+- The revision's bench used 37.1 s of its 40 s of processor time in the
+  release 1.2 build (35.5 s in release 1.1's), with other jobs beside it,
+  and its `config_window` run ends 400 cycles short of the watchdog.
 - The sign-off command's own copy of the layout, which its decks read,
   carries 16 records over 0x8000 bytes (one Metal1 polygon of 4,661 points
   across each SRAM, from flattening the SRAMs); the block's GDS carries none
   (Integration notes, section Hand-off views).
-- The 175 MHz grade is in trial (run r010): placed and with its clock tree,
-  not routed, not signed off.
+- The 175 MHz grade is routed but not in a release (section 175 MHz grade).
+- The route stage's hold repair pads hold ends that already meet its
+  margin. In the 175 MHz grade it put about 610 cells on the link input
+  registers that met the margin, against 82 in the base revision, because
+  the constraints' reference pin for port budgets shares fewer clock tree
+  levels with them there (run r014's record, section Fanout violations and
+  hold buffers). Hold and power pass; the flow is unchanged, since a change
+  would rebuild the grade.
+- The route stage's repair reports about 2,500 fanout violations in every
+  layout, on nets with 7 or 8 loads, which no limit breaks. The rule behind
+  the count was not found (run r014's record).
 
 ## RTL freeze and the fill-threshold revision
 
@@ -146,7 +155,7 @@ runs are listed in `tools/README.rst`; their command lines are kept in
 | `make final` | fill, final netlist, constraints and parasitics at both corners |
 | `make gds` | the routed block merged with the cells' and SRAMs' layouts, with metal fill |
 | `make eco` | the fill-threshold revision on the routed base, to its GDS |
-| `make views` | hand-off views of both revisions: GDS, netlist, LEF, Liberty, SPEF, SDC |
+| `make views` | hand-off views of both revisions and the grade: GDS, netlist, LEF, Liberty, SPEF, SDC |
 | `make check-views` | reads every view back and holds each GDS to its abstract |
 | `make check-gds-view-fails` | shows that the GDS read-back fails on broken inputs |
 | `make check-fill`, `make check-fill-fails` | holds both revisions' metal fill to the deck's filler width and space, and shows the check failing |
@@ -160,22 +169,27 @@ runs are listed in `tools/README.rst`; their command lines are kept in
 | `make four-state`, `make four-state-placed`, `make four-state-eco` | four-state reset runs |
 | `make eco-bench` | every run of the fill-threshold revision's testbench |
 | `make check-generated` | fails when a generated sign-off input is stale |
-| `make signoff` | both revisions, both whole sign-off runs, every own check and the views |
+| `make signoff` | both revisions and the 175 MHz grade, their whole sign-off runs, every own check and the views |
 | `make g175-synth`, `make g175-place` | the 175 MHz grade from the fill-threshold revision's RTL into `build/g175`, to that stage (also `g175-cts` and later) |
 | `make g175-place-timing` | times the placed grade at the slow corner by path class |
 | `make g175-early` | the early sign-off run of the placed grade (`signoff/stub_router_175.toml`) |
-| `make g175-check-sram-clock`, `make check-sram-clock-fails` | holds the grade's tree to an SRAM clock lead of 0.45 ns, and shows the check failing |
-| `signoff run signoff/stub_router_extra.toml --only drc --out build/signoff/extra` | the deck's extra rules on the base revision (`stub_router_eco_extra.toml` for the other) |
+| `make g175-check-sram-clock`, `make g175-check-sram-clock-final`, `make check-sram-clock-fails` | holds the grade's tree, and its routed layout with extracted wires, to an SRAM clock lead of 0.45 ns, and shows the check failing |
+| `make equiv-g175`, `make scan-shift-g175`, `make four-state-g175`, `make check-resets-g175` | the grade's own checks |
+| `make signoff-run-175` | the grade's whole sign-off run |
+| `make check-views-period-fails` | shows the view check failing on views timed at another period |
+| `signoff run signoff/stub_router_extra.toml --only drc --out build/signoff/extra` | the deck's extra rules on the base revision (`stub_router_eco_extra.toml` for the revision, `stub_router_175_extra.toml` for the grade) |
 | `make -k ci` | every CI step |
 
 The test command is `make -k ci`. It runs the model, the sign-off checks of
-both revisions' RTL and testbenches with coverage and mutants, the four-state
+both revisions' RTL and testbenches with coverage and mutants (and of the
+175 MHz grade's at its period), the four-state
 and reset checks, the base flow through routing with its floorplan, scan and
 layout checks and an early sign-off of the placed layout, the fill-threshold
 revision's layout stage and scan shift, and all equivalence proofs. The whole
 sign-off runs, the views and the revision's four-state runs are left to
-`make signoff`, which took 1 h 34 min for runs r006 and r007 (commit 8f5133d)
-and 1 h 57 min for runs r008 and r009 (commit 2237555). Every stage reruns only when
+`make signoff`, which took 1 h 34 min for runs r006 and r007 (commit 8f5133d),
+1 h 57 min for runs r008 and r009 (commit 2237555) and 3 h 28 min for run
+r013 (commit c39e400), before it covered the grade. Every stage reruns only when
 the content of its inputs changes. Make `build/` a link to a folder on a
 large disk before the first run.
 
@@ -215,18 +229,73 @@ The commits after 2237555 add tests from the review of the window checks,
 run records and documents; none of them changes either revision's design or
 layout.
 
+## Release 1.2
+
+Release 1.2 is the design at commit c39e400, from which run r013 built and
+signed off both revisions with `make signoff SIGNOFF_FLAGS=--release`, and
+on whose GDS files the deck's extra rules passed (runs r011 and r012).
+Release 1.1 stays buildable from commit 2237555. Neither revision's
+netlist, placement or routing changed. Since release 1.1:
+
+- The GDS merge drops every fill piece that breaks the filler width or
+  space (the extra rules found 7,484 such markers on the base layout, none
+  now), splits polygons at 4,000 points and writes no time stamps, so two
+  merges of one layout give the same bytes.
+- The abstracts obstruct TopMetal2 everywhere but the chip's 18 strap lanes
+  (`flow/strap_lanes.txt`) and TopMetal1 everywhere but the supply pins, and
+  the GDS read-back checks both and fails on any record over 0x8000 bytes.
+- `make check-fill` holds both revisions' fill to the deck's filler width
+  and space, and `make check-fill-fails` shows it failing.
+- The extra-rules configurations carry `patience = 10`, and both revisions
+  pass the extra rules.
+- The constraints take the func periods from the sign-off configuration or
+  from make.
+
+The commits after c39e400 add the 175 MHz grade's flow, checks and records.
+They leave the 155 MHz layouts as released: the grade's placement, tree
+and repair settings are set by the grade's make alone. Rebuilt at commit
+74b8538, the base revision's database equals the release build's at every
+stage from the floorplan to the final views, and so do its final DEF and
+its GDS (SHA-256 193011b8...), and the fill-threshold revision's layout
+stage gives the release build's database, DEF and GDS (3d995067...).
+
 ## 175 MHz grade
 
 The 175 MHz grade builds the fill-threshold revision's RTL by the whole
 flow with core_clk at 5.714 ns and cfg_clk at 11.428 ns, on the same
-outline, pins, grid and SRAM positions. The constraints take the func
-periods from the sign-off configuration or from make, so one file serves
-both grades, and the 155 MHz layouts rebuild unchanged. The grade is in
-trial and not signed off: run r010 placed it and built its clock tree
-(+0.124 ns at the slow corner by the flow's estimate, every SRAM clocked
-0.553 to 0.606 ns ahead of its capture flops), and its route stage stopped
-on one gcell edge over capacity. The locked testbench and model pass every
-run at the grade's period, with coverage and mutants (run r010's record).
-The grade's margins by class are derived in the Stub router plan, section
-Speed grade 175 MHz.
+outline, pins, grid and SRAM positions, into `build/g175`. The constraints
+take the func periods from the sign-off configuration or from make, so one
+file serves both grades. Three settings are the grade's alone, set by its
+make: the link tables are held in bands in the north-west corner for the
+first placement, the tree stage stops below an SRAM clock lead of 0.45 ns,
+and a repair stage on the routed wires (`route_repair`) closes what the
+extraction shows. The 155 MHz layouts rebuild unchanged with them.
 
+The grade routes with no overflow and, in its first whole sign-off run
+(r014, on an earlier machine, from a commit that the history does not
+keep), passed every check but `record`, which needs a first run with
+`--record`. Commit 23bbe9e rebuilds that run's GDS byte for byte (SHA-256
+eade5101...), and the grade's own checks pass on it at commit 74b8538,
+which changes only the tools' notes: the equivalence proof,
+scan shift through all 32 chains, the four-state runs, the reset check, the
+SRAM clock lead on the routed layout and both of its failing cases, and the
+grade's views, which fail as they must when held to the 155 MHz periods.
+
+| Target | Specification | 175 MHz grade (r014; its GDS rebuilt at commit 23bbe9e) |
+|---|---|---|
+| core_clk, slow corner | 5.714 ns, 200 ps setup uncertainty, 5% OCV | +0.146 ns setup slack (link lookup) |
+| cfg_clk | 11.428 ns, synchronous to core_clk | included in the slack above |
+| Hold, fast corner | 50 ps uncertainty | +0.068 ns |
+| Throughput, latency | 1,920 stubs per frame, 13 cycles | 1,920, 13 |
+| SRAM clock lead | at least 0.45 ns (plan) | 0.558 to 0.658 ns, routed (commit 74b8538) |
+| Power at the workload | about 144 mW (plan) | 142.5 mW |
+| Static IR drop | 3% (2% the block's share) | 0.125% (1.5 mV) |
+| Global-route overflow, DRC, LVS | 0, no marker | 0, pass with the density rules; extra rules not run |
+| Equivalence | netlist equal to the RTL | proved (`make equiv-g175`, commit 74b8538) |
+
+Not done for the grade: the `--record` run, the deck's extra rules
+(`signoff/stub_router_175_extra.toml`; one run was started on the GDS above
+and stopped after a minute, to leave the machine to the `--record` run), and
+the release command with the grade on a fresh clone, which now builds and
+signs off the grade beside the two revisions. The grade's margins and the route's cause and fix are in the
+Stub router plan, section Speed grade 175 MHz, and in run r014's record.
