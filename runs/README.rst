@@ -24,6 +24,7 @@ r011  fdd7cde  4        extra rules    not run   not run   not run    not run   
 r012  c39e400  4        extra rules    not run   not run   not run    not run       0    not run
 r013  c39e400  4        sign-off       +0.334    0.00      +0.035     0             0    2,759,800
 r014  -        4        sign-off       +0.146    0.00      +0.068     0             0    2,778,000
+r015  74b8538  4        sign-off       +0.146    0.00      +0.068     0             0    2,778,000
 ====  =======  =======  =============  ========  ========  =========  ============  ===  ============
 
 The synthesis slack of r001 is the synthesis tool's own estimate with ideal
@@ -45,7 +46,8 @@ revision, and the fill-threshold revision's figures equal r009's. r014 is the 17
 grade's first whole sign-off run at 5.714 ns, which passed every check but
 the record of its figures. r013 is the first run on the present machine.
 r014 ran before it on the earlier machine, from a commit that the history
-does not keep, and commit 23bbe9e rebuilds its GDS byte for byte.
+does not keep, and commit 23bbe9e rebuilds its GDS byte for byte. r015
+is the same layout's whole run with ``--record``, which gave SIGNOFF PASS.
 
 Records:
 
@@ -59,4 +61,5 @@ Records:
 * r011: `The deck's extra rules <r011_extra_rules.rst>`_
 * r012: `The deck's extra rules on the fill-threshold revision <r012_extra_rules_eco.rst>`_
 * r013: `Release 1.2 <r013_release_1_2.rst>`_
-* r014: `The 175 MHz grade routed and signed off <r014_175_routed.rst>`_
+* r014: `The 175 MHz grade routed, its first whole sign-off run <r014_175_routed.rst>`_
+* r015: `The 175 MHz grade signed off <r015_175_record.rst>`_

@@ -14,6 +14,22 @@ stub_router,setup_slack_ns,0.334249
 stub_router,synth_cells,104499
 stub_router,timed_endpoints,121294
 stub_router,wire_length_um,9.68791e+06
+stub_router_175,bench_header_latency_cycles,13
+stub_router_175,bench_inner_share_pct,52
+stub_router_175,bench_stubs_per_frame,1920
+stub_router_175,cell_area_um2,2.77801e+06
+stub_router_175,core_area_um2,5.28355e+06
+stub_router_175,die_area_um2,5.32302e+06
+stub_router_175,excepted_endpoints,6686
+stub_router_175,exceptions,6
+stub_router_175,hold_slack_ns,0.068243
+stub_router_175,max_delays_ns,45.714
+stub_router_175,period_ns,5.714
+stub_router_175,power_mw,142.459
+stub_router_175,setup_slack_ns,0.146116
+stub_router_175,synth_cells,105101
+stub_router_175,timed_endpoints,121306
+stub_router_175,wire_length_um,9.55008e+06
 stub_router_eco,bench_header_latency_cycles,13
 stub_router_eco,bench_inner_share_pct,52
 stub_router_eco,bench_stubs_per_frame,1920
