@@ -311,7 +311,7 @@ Item                        155 MHz revisions               175 MHz grade
 ``cfg_clk``                 77.5 MHz (12.9 ns)              87.5 MHz (11.428 ns)
 Clock relation and skew     divided by two, 100 ps          divided by two, 100 ps
 Port budgets                2.6, 3.2, 2.9 and 6.5 ns        2.6, 3.2, 2.9 and 6.5 ns
-Power at the workload       127.4 and 127.3 mW (r013)       142.5 mW (run r014)
+Power at the workload       127.4 and 127.3 mW (r013)       142.5 mW (run r015)
 Static drop in the block    0.11% (r008, r009)              0.125% (run r014)
 Views                       ``build/views/base``, ``eco``   ``build/views/g175``
 ==========================  ==============================  ==============================
@@ -325,5 +325,5 @@ constraints carry the grade's periods, which ``make check-views`` holds to
 the grade's sign-off configuration. Use the grade's views at its periods
 only. The chip's supply must carry the grade's higher current, about 12%
 more than the 155 MHz revisions', within the same drop share. The grade is
-not signed off yet (its first whole sign-off run, r014, failed only the
-record of its figures), and its extra rules have not run.
+signed off at its periods (run r015), but its extra rules have not run and
+it is in no release yet.

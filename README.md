@@ -99,7 +99,8 @@ Open, and listed here because no check fails on them:
   carries 16 records over 0x8000 bytes (one Metal1 polygon of 4,661 points
   across each SRAM, from flattening the SRAMs); the block's GDS carries none
   (Integration notes, section Hand-off views).
-- The 175 MHz grade is routed but not in a release (section 175 MHz grade).
+- The 175 MHz grade is signed off (run r015) but not in a release: its extra
+  rules and the release command have not run (section 175 MHz grade).
 - The route stage's hold repair pads hold ends that already meet its
   margin. In the 175 MHz grade it put about 610 cells on the link input
   registers that met the margin, against 82 in the base revision, because
@@ -271,17 +272,18 @@ first placement, the tree stage stops below an SRAM clock lead of 0.45 ns,
 and a repair stage on the routed wires (`route_repair`) closes what the
 extraction shows. The 155 MHz layouts rebuild unchanged with them.
 
-The grade routes with no overflow and, in its first whole sign-off run
-(r014, on an earlier machine, from a commit that the history does not
-keep), passed every check but `record`, which needs a first run with
-`--record`. Commit 23bbe9e rebuilds that run's GDS byte for byte (SHA-256
+The grade routes with no overflow and is signed off at its periods: its
+whole sign-off run with `--record` (r015, commit 74b8538) gave SIGNOFF PASS
+with the figures of its first whole run (r014, on an earlier machine, from
+a commit that the history does not keep). Commit 23bbe9e rebuilds that run's GDS byte for byte (SHA-256
 eade5101...), and the grade's own checks pass on it at commit 74b8538,
 which changes only the tools' notes: the equivalence proof,
 scan shift through all 32 chains, the four-state runs, the reset check, the
-SRAM clock lead on the routed layout and both of its failing cases, and the
-grade's views, which fail as they must when held to the 155 MHz periods.
+SRAM clock lead on the routed layout and both of its failing cases, the
+grade's views read back, and the view check failing as it must on the base
+revision's views held to the grade's periods.
 
-| Target | Specification | 175 MHz grade (r014; its GDS rebuilt at commit 23bbe9e) |
+| Target | Specification | 175 MHz grade (r015, commit 74b8538) |
 |---|---|---|
 | core_clk, slow corner | 5.714 ns, 200 ps setup uncertainty, 5% OCV | +0.146 ns setup slack (link lookup) |
 | cfg_clk | 11.428 ns, synchronous to core_clk | included in the slack above |
@@ -293,9 +295,10 @@ grade's views, which fail as they must when held to the 155 MHz periods.
 | Global-route overflow, DRC, LVS | 0, no marker | 0, pass with the density rules; extra rules not run |
 | Equivalence | netlist equal to the RTL | proved (`make equiv-g175`, commit 74b8538) |
 
-Not done for the grade: the `--record` run, the deck's extra rules
+Not done for the grade: the deck's extra rules
 (`signoff/stub_router_175_extra.toml`; one run was started on the GDS above
 and stopped after a minute, to leave the machine to the `--record` run), and
 the release command with the grade on a fresh clone, which now builds and
 signs off the grade beside the two revisions. The grade's margins and the route's cause and fix are in the
-Stub router plan, section Speed grade 175 MHz, and in run r014's record.
+Stub router plan, section Speed grade 175 MHz, and in the records of runs
+r014 and r015.
