@@ -151,10 +151,12 @@ eco-synth: $(ECO_NETLIST)
 eco-hash:
 
 # Copy and patch the sources
+# The hash goes to a file of the shell's own, because both lanes of make ci
+# read it at once
 $(ECO_DIR)/source.sha256: eco-hash
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) design.json $(sort $(wildcard rtl/* model/* tb/*)) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco: sources changed"; fi
+	@new=$@.$$$$.new; sha256sum $(ECO_PATCHES) design.json $(sort $(wildcard rtl/* model/* tb/*)) > $$new && \
+	 if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "eco: sources changed"; fi
 
 $(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha256
 	@rm -rf $(ECO_SOURCE)
@@ -608,23 +610,52 @@ reference:
 # Sign-off checks run in CI
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j 8
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+# The function checks run on seven jobs beside the layout's eight threads
+CI_FUNCTION_JOBS = 7
 
 .PHONY: ci ci-function ci-function-eco ci-function-175 ci-early
 ci-function:
-	$(SIGNOFF) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+	signoff run signoff/$(DESIGN).toml -j $(CI_FUNCTION_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
 ci-function-eco: $(ECO_SOURCE)/design.json
-	signoff run signoff/$(DESIGN)_eco.toml -j 8 --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_eco
+	signoff run signoff/$(DESIGN)_eco.toml -j $(CI_FUNCTION_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_eco
 
 ci-function-175: $(G175_DESIGN)
-	$(G175_SIGNOFF) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_175
+	signoff run signoff/$(DESIGN)_175.toml -j $(CI_FUNCTION_JOBS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_175
 
 ci-early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
 # Run every CI step, the layout at full size as far as the flow goes
-ci: reference ci-function four-state check-resets place check-floorplan scan-shift four-state-placed ci-early check-layout equiv equiv-final \
-  eco-bench ci-function-eco eco scan-shift-eco equiv-eco ci-function-175
+# The steps run in two lanes side by side, each in order and in a make of its
+# own: the function lane (the model, the function checks of every
+# configuration and the revision's bench) and the layout lane (synthesis, the
+# base flow through routing and the revision's layout stage, with their
+# checks and proofs). Both read the revision's patched sources and the
+# grade's design description, which are written before the lanes start.
+# Each line is marked with its lane, and the target fails when either lane
+# does.
+CI_FUNCTION_STEPS = reference ci-function ci-function-eco ci-function-175 eco-bench
+CI_LAYOUT_STEPS = four-state check-resets place check-floorplan scan-shift four-state-placed ci-early check-layout equiv \
+  equiv-final eco scan-shift-eco equiv-eco
+CI_DIR = $(BUILD)/ci
+ci_lane = { start=$$(date +%s); echo "ci: $(1) lane starting at $$(date -u +%H:%M:%S)"; \
+  $(MAKE) -k -j1 --no-print-directory $(2) 2>&1 | sed -u 's/^/$(1) | /'; status=$${PIPESTATUS[0]}; \
+  echo "$$status" > $(CI_DIR)/$(1).status; \
+  echo "ci: $(1) lane, exit $$status after $$(( $$(date +%s) - start )) s"; }
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/function.status $(CI_DIR)/layout.status
+	@$(MAKE) --no-print-directory eco-source g175-design
+	@$(call ci_lane,function,$(CI_FUNCTION_STEPS)) & \
+	 $(call ci_lane,layout,$(CI_LAYOUT_STEPS)); \
+	 wait
+	@failed=""; \
+	 for lane in function layout; do \
+	   test "$$(cat $(CI_DIR)/$$lane.status 2>/dev/null)" = 0 || failed="$$failed $$lane"; \
+	 done; \
+	 if [ -n "$$failed" ]; then echo "ci: FAILED in the lanes:$$failed"; exit 1; fi
 	@echo "ci: every step passed"
 
 # Four-state run of the placed netlist that make scan-shift writes
