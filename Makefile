@@ -570,15 +570,17 @@ check-views-period-fails:
 	   echo "check-views-period-fails: MISSED, exit $$status"; exit 1; \
 	 fi
 
-# Hold both revisions' fill to the deck's filler width and space
+# Hold both revisions' and the grade's fill to the deck's filler width and space
 # The deck's extra rules judge the fill too, but run for over an hour; this
 # check takes a minute a revision. check-fill-fails shows it failing on two
 # fill squares 0.3 um apart added to the base revision's GDS.
 FILL_CHECK = python3 scripts/check_fill.py
 
 .PHONY: check-fill check-fill-fails
-check-fill: $(BUILD)/final/$(DESIGN).gds $(ECO_DIR)/$(DESIGN).gds
-	@for gds in $^; do $(FILL_CHECK) $$gds || exit 1; done
+check-fill: $(BUILD)/final/$(DESIGN).gds $(ECO_DIR)/$(DESIGN).gds g175-gds
+	@for gds in $(BUILD)/final/$(DESIGN).gds $(ECO_DIR)/$(DESIGN).gds $(G175_DIR)/final/$(DESIGN).gds; do \
+	   $(FILL_CHECK) $$gds || exit 1; \
+	 done
 
 check-fill-fails: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(GDS_FAIL_DIR)
@@ -710,3 +712,71 @@ signoff:
 	  check-generated signoff-run-175 g175-check-sram-clock g175-check-sram-clock-final check-sram-clock-fails equiv-g175 scan-shift-g175 \
 	  four-state-g175 check-resets-g175 views check-views check-gds-view-fails check-views-period-fails \
 	  check-fill check-fill-fails
+
+# Release of the 175 MHz grade
+# One command builds the three layouts, signs off the grade with the release
+# bars, runs the grade's own checks, the views of all three layouts with
+# their checks, and the fill check, and holds the 155 MHz revisions to
+# release 1.2. Their sign-off run at release 1.2 (run r013, commit c39e400)
+# stands for them while the files below are as that commit has them and the
+# files that their sign-off and own checks read are byte for byte those of
+# r013's build (runs/r013_inputs.sha256): their sign-off configurations,
+# limits, constraints, design sources, patches, synthesis script and own
+# check scripts. The view check and its rules changed after c39e400, and
+# run again here for every layout.
+RELEASE_1_2_COMMIT = c39e400
+RELEASE_1_2_SUMS = runs/r013_inputs.sha256
+RELEASE_1_2_PATHS = design.json rtl model tb eco constraints tests tools/synth.tcl tools/tools.mk \
+  signoff/stub_router.toml signoff/stub_router_eco.toml signoff/stub_router.limits.toml signoff/stub_router_common.toml \
+  signoff/power_sources.toml signoff/stub_router_eco_frozen.toml signoff/stub_router_extra.toml \
+  signoff/stub_router_eco_extra.toml scripts/check_shared_resets.py scripts/eco_patch.py scripts/eco_frozen.py \
+  scripts/power_sources.py scripts/check_fill.py scripts/check_floorplan.tcl scripts/check_layout.tcl \
+  scripts/check_gds_view.py scripts/break_gds.py
+RELEASE_GRADE_STEPS = gds eco g175-gds check-release-1-2 check-release-1-2-fails check-generated signoff-run-175 \
+  g175-check-floorplan g175-check-sram-clock g175-check-sram-clock-final check-sram-clock-fails equiv-g175 \
+  scan-shift-g175 four-state-g175 check-resets-g175 views check-views check-gds-view-fails check-views-period-fails \
+  check-fill check-fill-fails
+
+.PHONY: release-grade check-release-1-2 check-release-1-2-fails
+release-grade:
+	$(MAKE) -k $(RELEASE_GRADE_STEPS) SIGNOFF_FLAGS=--release
+
+# The files are compared with the commit in the working tree, untracked
+# files included, and the build's files with the checksums
+check-release-1-2: $(BUILD)/final/$(DESIGN).gds $(ECO_DIR)/$(DESIGN).gds
+	@git rev-parse -q --verify "$(RELEASE_1_2_COMMIT)^{commit}" > /dev/null || \
+	 { echo "check-release-1-2: FAIL commit $(RELEASE_1_2_COMMIT) is not in this clone's history"; exit 1; }
+	@changed=$$(git diff --name-only $(RELEASE_1_2_COMMIT) -- $(RELEASE_1_2_PATHS); \
+	   git ls-files --others --exclude-standard -- $(RELEASE_1_2_PATHS)); \
+	 if [ -n "$$changed" ]; then \
+	   echo "check-release-1-2: FAIL files changed since $(RELEASE_1_2_COMMIT):" $$changed; exit 1; \
+	 fi; \
+	 echo "check-release-1-2: $(words $(RELEASE_1_2_PATHS)) paths as commit $(RELEASE_1_2_COMMIT) has them"
+	@sums=$$(grep -v '^#' $(RELEASE_1_2_SUMS) | sed 's#  build/#  $(BUILD)/#'); \
+	 test $$(echo "$$sums" | grep -c .) -gt 0 || { echo "check-release-1-2: FAIL no checksums in $(RELEASE_1_2_SUMS)"; exit 1; }; \
+	 echo "$$sums" | sha256sum --strict -c - | sed 's/^/check-release-1-2: /'; status=$${PIPESTATUS[1]}; \
+	 if [ $$status -ne 0 ]; then echo "check-release-1-2: FAIL a file differs from run r013's build"; exit 1; fi; \
+	 echo "check-release-1-2: $$(echo "$$sums" | grep -c .) files equal run r013's build"
+
+# Two cases, each of which must fail the check: the paths compared with
+# release 1.0's commit, where the design sources differ, and the checksums
+# with one digit of the base GDS's changed
+check-release-1-2-fails: $(BUILD)/final/$(DESIGN).gds $(ECO_DIR)/$(DESIGN).gds
+	@mkdir -p $(BUILD)/release_fails
+	@awk '!/^#/ && $$2 == "build/final/$(DESIGN).gds" { first = substr($$1, 1, 1); \
+	   print (first == "0" ? "1" : "0") substr($$1, 2) "  " $$2; next } 1' $(RELEASE_1_2_SUMS) \
+	  > $(BUILD)/release_fails/sums.sha256
+	@! cmp -s $(RELEASE_1_2_SUMS) $(BUILD)/release_fails/sums.sha256 || \
+	 { echo "check-release-1-2-fails: the base GDS's checksum was not changed"; exit 1; }
+	@missed=0; \
+	 for entry in paths:RELEASE_1_2_COMMIT=8f5133d sums:RELEASE_1_2_SUMS=$(BUILD)/release_fails/sums.sha256; do \
+	   case=$${entry%%:*}; \
+	   $(MAKE) --no-print-directory check-release-1-2 $${entry#*:} > $(BUILD)/release_fails/$$case.log 2>&1; status=$$?; \
+	   grep "FAIL" $(BUILD)/release_fails/$$case.log | cut -c1-160 | sed "s/^/check-release-1-2-fails: $$case: /"; \
+	   if [ $$status -ne 0 ] && grep -q "^check-release-1-2: FAIL" $(BUILD)/release_fails/$$case.log; then \
+	     echo "check-release-1-2-fails: $$case failed as it must"; \
+	   else \
+	     echo "check-release-1-2-fails: $$case MISSED, exit $$status"; missed=$$(( missed + 1 )); \
+	   fi; \
+	 done; \
+	 test $$missed -eq 0
