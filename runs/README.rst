@@ -25,6 +25,7 @@ r012  c39e400  4        extra rules    not run   not run   not run    not run   
 r013  c39e400  4        sign-off       +0.334    0.00      +0.035     0             0    2,759,800
 r014  -        4        sign-off       +0.146    0.00      +0.068     0             0    2,778,000
 r015  74b8538  4        sign-off       +0.146    0.00      +0.068     0             0    2,778,000
+r016  b00ab56  4        extra rules    not run   not run   not run    not run       0    not run
 ====  =======  =======  =============  ========  ========  =========  ============  ===  ============
 
 The synthesis slack of r001 is the synthesis tool's own estimate with ideal
@@ -44,10 +45,12 @@ fill-threshold revision's layout. r013 is release 1.2, both revisions built
 and signed off with ``--release`` in one command; its row gives the base
 revision, and the fill-threshold revision's figures equal r009's. r014 is the 175 MHz
 grade's first whole sign-off run at 5.714 ns, which passed every check but
-the record of its figures. r013 is the first run on the present machine.
+the record of its figures. r013 is the first run on the machine that also ran r015.
 r014 ran before it on the earlier machine, from a commit that the history
 does not keep, and commit 23bbe9e rebuilds its GDS byte for byte. r015
 is the same layout's whole run with ``--record``, which gave SIGNOFF PASS.
+r016 is the drc check alone, with the deck's extra rules, on the grade's
+layout of r015, rebuilt byte for byte on the machine that replaced r015's.
 
 Records:
 
@@ -63,3 +66,4 @@ Records:
 * r013: `Release 1.2 <r013_release_1_2.rst>`_
 * r014: `The 175 MHz grade routed, its first whole sign-off run <r014_175_routed.rst>`_
 * r015: `The 175 MHz grade signed off <r015_175_record.rst>`_
+* r016: `The deck's extra rules on the 175 MHz grade <r016_extra_rules_175.rst>`_

@@ -29,23 +29,24 @@ the checksums on which the deck's extra rules passed (runs r011 and r012,
 862 rules and density, no marker). The pending list, `tb/pending`, is
 empty.
 
-| Target | Specification | Base revision (r013) | Fill-threshold revision (r013) |
-|---|---|---|---|
-| core_clk, slow corner | 6.45 ns, 200 ps setup uncertainty, 5% OCV | +0.334 ns setup slack | +0.325 ns setup slack |
-| cfg_clk | 12.9 ns, synchronous to core_clk | included in the slack above | included in the slack above |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.169 ns slow, +0.035 ns fast | +0.170 ns slow, +0.035 ns fast |
-| Scan shift | 25 MHz (40 ns), every chain | +26.91 ns setup, +0.035 ns hold; 32 chains shift | +26.90 ns setup, +0.035 ns hold; 32 chains shift |
-| Port budgets | 2.6, 3.2, 2.9 and 6.5 ns | met (sign-off `sdc` and `slack`) | met |
-| Throughput under full load | 1,920 stubs per frame | 1,920 | 1,920 with the field at 0; 1,890 with threshold 7 (`threshold_workload`) |
-| Header latency | 13 cycles at most | 13 in every run | 13 in every run |
-| Size | about 105,000 cells | 104,499 synthesized cells | 104,887 synthesized cells |
-| Outline | die 2,903.52 x 1,833.30 um | frozen at RTL freeze | same outline, pins and clock tree (sign-off `frozen`) |
-| Change after freeze | at most 1% of the 129,550 placed cells | not applicable | 1,265 cells changed: 977 added, 288 removed, none resized or moved |
-| Global-route overflow | 0 | 0 | 0 |
-| Pin-access DRC at macro pins | 0 | 0 router markers at SRAM pins | 0 router markers |
-| DRC and LVS | no marker, no waiver | pass, with the density rules; extra rules pass (r011) | pass, with the density rules; extra rules pass (r012) |
-| Static IR drop | 3% (2% the block's share) | 0.11% (1.32 mV) | 0.11% (1.33 mV) |
-| Equivalence | netlist equal to the RTL | proved | proved against the patched RTL |
+| Target | Specification | Base revision (r013, commit c39e400) | Fill-threshold revision (r013, commit c39e400) | 175 MHz grade (r015, commit 74b8538) |
+|---|---|---|---|---|
+| core_clk, slow corner | 6.45 ns (grade 5.714 ns), 200 ps setup uncertainty, 5% OCV | +0.334 ns setup slack | +0.325 ns setup slack | +0.146 ns setup slack (link lookup) |
+| cfg_clk | 12.9 ns (grade 11.428 ns), synchronous to core_clk | included in the slack above | included in the slack above | included in the slack above |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.169 ns slow, +0.035 ns fast | +0.170 ns slow, +0.035 ns fast | +0.261 ns slow, +0.068 ns fast |
+| Scan shift | 25 MHz (40 ns), every chain | +26.91 ns setup, +0.035 ns hold; 32 chains shift | +26.90 ns setup, +0.035 ns hold; 32 chains shift | +27.06 ns setup, +0.068 ns hold; 32 chains shift |
+| Port budgets | 2.6, 3.2, 2.9 and 6.5 ns | met (sign-off `sdc` and `slack`) | met | met |
+| Throughput under full load | 1,920 stubs per frame | 1,920 | 1,920 with the field at 0; 1,890 with threshold 7 (`threshold_workload`) | as the fill-threshold revision |
+| Header latency | 13 cycles at most | 13 in every run | 13 in every run | 13 in every run |
+| Size | about 105,000 cells | 104,499 synthesized cells | 104,887 synthesized cells | 105,101 synthesized cells |
+| Outline | die 2,903.52 x 1,833.30 um | frozen at RTL freeze | same outline, pins and clock tree (sign-off `frozen`) | same outline, pins, grid and SRAM positions |
+| Change after freeze | at most 1% of the 129,550 placed cells | not applicable | 1,265 cells changed: 977 added, 288 removed, none resized or moved | not applicable (a layout of its own) |
+| Global-route overflow | 0 | 0 | 0 | 0 |
+| Pin-access DRC at macro pins | 0 | 0 router markers at SRAM pins | 0 router markers | 0 router markers |
+| DRC and LVS | no marker, no waiver | pass, with the density rules; extra rules pass (r011) | pass, with the density rules; extra rules pass (r012) | pass, with the density rules; extra rules pass (r016) |
+| Static IR drop | 3% (2% the block's share) | 0.11% (1.32 mV) | 0.11% (1.33 mV) | 0.125% (1.50 mV) |
+| Power at the workload | no limit; the plan estimates about 144 mW for the grade (Speed grade 175 MHz, Power) | 127.4 mW | 127.2 mW | 142.5 mW |
+| Equivalence | netlist equal to the RTL | proved | proved against the patched RTL | proved against the patched RTL (`make equiv-g175`) |
 
 The figures come from run r013 on commit c39e400 (release 1.2), whose record
 check found them equal to those of runs r008 and r009 (release 1.1), and the
@@ -74,10 +75,11 @@ Open, and listed here because no check fails on them:
 - The deck's extra rules run outside `make signoff`, in configurations of
   their own (`signoff/stub_router_extra.toml` and
   `signoff/stub_router_eco_extra.toml`, which differ from the sign-off ones
-  in `extra_rules` and `patience`), because a whole run beside them would not
+  in `extra_rules` and `patience`, and `signoff/stub_router_175_extra.toml`
+  for the grade), because a whole run beside them would not
   fit in memory (records r008, section Extra rules, r011 and r012). They
-  passed on both revisions' current layouts (r011 and r012, about 2 h and
-  24 GB each). The sign-off command leaves them out at a release of over
+  passed on all three current layouts (r011 and r012, about 2 h and
+  24 GB each, and r016, 1 h 25 min and 26 GB). The sign-off command leaves them out at a release of over
   10,000 cells.
 - The stricter antenna deck (the kit's antenna deck with a driver counted
   only where it joins on the gate's own layer) was not run on either
@@ -99,8 +101,9 @@ Open, and listed here because no check fails on them:
   carries 16 records over 0x8000 bytes (one Metal1 polygon of 4,661 points
   across each SRAM, from flattening the SRAMs); the block's GDS carries none
   (Integration notes, section Hand-off views).
-- The 175 MHz grade is signed off (run r015) but not in a release: its extra
-  rules and the release command have not run (section 175 MHz grade).
+- The 175 MHz grade is signed off (run r015) and its extra rules pass
+  (run r016), but it is not in a release: its release command has not run
+  (section 175 MHz grade).
 - The route stage's hold repair pads hold ends that already meet its
   margin. In the 175 MHz grade it put about 610 cells on the link input
   registers that met the margin, against 82 in the base revision, because
@@ -159,7 +162,7 @@ runs are listed in `tools/README.rst`; their command lines are kept in
 | `make views` | hand-off views of both revisions and the grade: GDS, netlist, LEF, Liberty, SPEF, SDC |
 | `make check-views` | reads every view back and holds each GDS to its abstract |
 | `make check-gds-view-fails` | shows that the GDS read-back fails on broken inputs |
-| `make check-fill`, `make check-fill-fails` | holds both revisions' metal fill to the deck's filler width and space, and shows the check failing |
+| `make check-fill`, `make check-fill-fails` | holds the metal fill of both revisions and the grade to the deck's filler width and space, and shows the check failing |
 | `make picture`, `make final-picture`, `make eco-picture` | pictures of the layouts |
 | `make check-floorplan` | holds the placed layout to the floorplan and scan plan |
 | `make check-layout` | holds the routed block to the flow's own checks |
@@ -177,6 +180,8 @@ runs are listed in `tools/README.rst`; their command lines are kept in
 | `make g175-check-sram-clock`, `make g175-check-sram-clock-final`, `make check-sram-clock-fails` | holds the grade's tree, and its routed layout with extracted wires, to an SRAM clock lead of 0.45 ns, and shows the check failing |
 | `make equiv-g175`, `make scan-shift-g175`, `make four-state-g175`, `make check-resets-g175` | the grade's own checks |
 | `make signoff-run-175` | the grade's whole sign-off run |
+| `make release-grade` | the three layouts, the grade's whole sign-off run with `--release` and its own checks, the views of all three layouts with their checks, the fill check, and the 155 MHz revisions held to release 1.2 |
+| `make check-release-1-2`, `make check-release-1-2-fails` | fails when a file that the 155 MHz revisions' sign-off reads differs from commit c39e400, or a layout file from run r013's build, and shows the check failing |
 | `make check-views-period-fails` | shows the view check failing on views timed at another period |
 | `signoff run signoff/stub_router_extra.toml --only drc --out build/signoff/extra` | the deck's extra rules on the base revision (`stub_router_eco_extra.toml` for the revision, `stub_router_175_extra.toml` for the grade) |
 | `make -k ci` | every CI step |
@@ -186,7 +191,10 @@ both revisions' RTL and testbenches with coverage and mutants (and of the
 175 MHz grade's at its period), the four-state
 and reset checks, the base flow through routing with its floorplan, scan and
 layout checks and an early sign-off of the placed layout, the fill-threshold
-revision's layout stage and scan shift, and all equivalence proofs. The whole
+revision's layout stage and scan shift, and all equivalence proofs. The
+steps run in two lanes side by side, the function checks in one and the
+layouts with their checks in the other. Each line of the log starts with its
+lane's name, and the command fails when a step of either lane fails. The whole
 sign-off runs, the views and the revision's four-state runs are left to
 `make signoff`, which took 1 h 34 min for runs r006 and r007 (commit 8f5133d),
 1 h 57 min for runs r008 and r009 (commit 2237555) and 3 h 28 min for run
@@ -290,15 +298,14 @@ revision's views held to the grade's periods.
 | Hold, fast corner | 50 ps uncertainty | +0.068 ns |
 | Throughput, latency | 1,920 stubs per frame, 13 cycles | 1,920, 13 |
 | SRAM clock lead | at least 0.45 ns (plan) | 0.558 to 0.658 ns, routed (commit 74b8538) |
-| Power at the workload | about 144 mW (plan) | 142.5 mW |
+| Power at the workload | no limit; about 144 mW estimated (plan, Speed grade 175 MHz, Power) | 142.5 mW |
 | Static IR drop | 3% (2% the block's share) | 0.125% (1.5 mV) |
-| Global-route overflow, DRC, LVS | 0, no marker | 0, pass with the density rules; extra rules not run |
+| Global-route overflow, DRC, LVS | 0, no marker | 0, pass with the density rules; extra rules pass (r016, commit b00ab56) |
 | Equivalence | netlist equal to the RTL | proved (`make equiv-g175`, commit 74b8538) |
 
-Not done for the grade: the deck's extra rules
-(`signoff/stub_router_175_extra.toml`; one run was started on the GDS above
-and stopped after a minute, to leave the machine to the `--record` run), and
-the release command with the grade on a fresh clone, which now builds and
-signs off the grade beside the two revisions. The grade's margins and the route's cause and fix are in the
+The deck's extra rules (`signoff/stub_router_175_extra.toml`) passed on
+the grade's GDS with no marker in run r016 (commit b00ab56, 862 rules and
+density, 1 h 25 min), on a build whose GDS has r015's checksum. Not done
+for the grade: its release command, `make release-grade`, on a fresh clone. The grade's margins and the route's cause and fix are in the
 Stub router plan, section Speed grade 175 MHz, and in the records of runs
 r014 and r015.
