@@ -18,18 +18,21 @@ change added to the base layout in black.
 
 ## Status
 
-Both revisions are signed off for release 1.2. One
-`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit c39e400
-with an empty `build/` built both, and the sign-off command gave SIGNOFF
-PASS with the lock judged and no recorded figure moved, for
-`signoff/stub_router.toml` (30 passed) and `signoff/stub_router_eco.toml`
-(31 passed), in run r013. Every own check and the views' read-back passed in
-the same command, which took 3 h 28 min. The release build's GDS files have
-the checksums on which the deck's extra rules passed (runs r011 and r012,
+The two 155 MHz revisions and the 175 MHz grade are signed off for
+release 2.0, commit 15b5785. One `make release-grade` on a fresh clone of
+that commit with an empty `build/` built all three layouts, held the
+155 MHz revisions to release 1.2, and gave SIGNOFF PASS with the lock
+judged and no recorded figure moved for `signoff/stub_router_175.toml`
+(30 passed), in run r017. Every own check of the grade and the views of all
+three layouts passed in the same command, which took 1 h 04 min. The
+155 MHz revisions keep release 1.2's run r013 (commit c39e400), because the
+files that their sign-off reads are unchanged and their GDS files have the
+same checksums (section Release 2.0). The release build's GDS files have the
+checksums on which the deck's extra rules passed (runs r011, r012 and r016,
 862 rules and density, no marker). The pending list, `tb/pending`, is
 empty.
 
-| Target | Specification | Base revision (r013, commit c39e400) | Fill-threshold revision (r013, commit c39e400) | 175 MHz grade (r015, commit 74b8538) |
+| Target | Specification | Base revision (r013, commit c39e400) | Fill-threshold revision (r013, commit c39e400) | 175 MHz grade (r015 at commit 74b8538, unchanged in r017 at 15b5785) |
 |---|---|---|---|---|
 | core_clk, slow corner | 6.45 ns (grade 5.714 ns), 200 ps setup uncertainty, 5% OCV | +0.334 ns setup slack | +0.325 ns setup slack | +0.146 ns setup slack (link lookup) |
 | cfg_clk | 12.9 ns (grade 11.428 ns), synchronous to core_clk | included in the slack above | included in the slack above | included in the slack above |
@@ -48,9 +51,10 @@ empty.
 | Power at the workload | no limit; the plan estimates about 144 mW for the grade (Speed grade 175 MHz, Power) | 127.4 mW | 127.2 mW | 142.5 mW |
 | Equivalence | netlist equal to the RTL | proved | proved against the patched RTL | proved against the patched RTL (`make equiv-g175`) |
 
-The figures come from run r013 on commit c39e400 (release 1.2), whose record
-check found them equal to those of runs r008 and r009 (release 1.1), and the
-extra rules from runs r011 and r012;
+The 155 MHz figures come from run r013 on commit c39e400 (release 1.2),
+whose record check found them equal to those of runs r008 and r009
+(release 1.1), the grade's from run r015, which run r017 (release 2.0)
+found unchanged, and the extra rules from runs r011, r012 and r016;
 `runs/` has the table of runs and a record of each, with the worst paths by
 class.
 
@@ -68,7 +72,9 @@ GDS views are held to their abstracts. Since release 1.1 the fill keeps the
 deck's filler width and space (7,484 markers of the extra rules on the base
 layout, none now, run r011), two merges of one layout give the same bytes,
 and the abstracts obstruct TopMetal1 off the supply pins and TopMetal2 off
-the chip's strap lanes, which the GDS read-back checks.
+the chip's strap lanes, which the GDS read-back checks. Since release 1.2
+the 175 MHz grade is signed off and released (release 2.0, runs r015 to
+r017), with the deck's extra rules passed on its GDS.
 
 Open, and listed here because no check fails on them:
 
@@ -101,9 +107,6 @@ Open, and listed here because no check fails on them:
   carries 16 records over 0x8000 bytes (one Metal1 polygon of 4,661 points
   across each SRAM, from flattening the SRAMs); the block's GDS carries none
   (Integration notes, section Hand-off views).
-- The 175 MHz grade is signed off (run r015) and its extra rules pass
-  (run r016), but it is not in a release: its release command has not run
-  (section 175 MHz grade).
 - The route stage's hold repair pads hold ends that already meet its
   margin. In the 175 MHz grade it put about 610 cells on the link input
   registers that met the margin, against 82 in the base revision, because
@@ -268,6 +271,41 @@ stage from the floorplan to the final views, and so do its final DEF and
 its GDS (SHA-256 193011b8...), and the fill-threshold revision's layout
 stage gives the release build's database, DEF and GDS (3d995067...).
 
+## Release 2.0
+
+Release 2.0 is the design at commit 15b5785. It adds the 175 MHz grade to
+the two 155 MHz revisions of release 1.2, whose layouts it leaves byte for
+byte as they were. Release 1.2 stays buildable from commit c39e400. Three
+runs make it:
+
+| Run | What it gives |
+|---|---|
+| r013 (commit c39e400) | the 155 MHz revisions' release run, with `--release`, which stands for release 2.0 |
+| r016 (commit b00ab56) | the deck's extra rules on the grade's GDS, no marker |
+| r017 (commit 15b5785) | the release command: three layouts, the grade's sign-off with `--release`, its own checks, the views of all three layouts, and the check that holds the 155 MHz revisions to release 1.2 |
+
+The 155 MHz revisions were not signed off again at commit 15b5785. Every
+file that their sign-off and own checks read (their sign-off
+configurations, limits, constraints, design sources, patches, synthesis
+script and check scripts, 26 paths) is as commit c39e400 has them, and the
+release build gave their synthesized and routed netlists, DEF and GDS files
+the checksums of run r013's build (`runs/r013_inputs.sha256`), so run r013
+judged the same layouts from the same sign-off inputs. `make release-grade`
+checks both and fails if either differs. Since release 1.2:
+
+- The 175 MHz grade: the fill-threshold revision's RTL built by the whole
+  flow at 5.714 ns on the same outline, pins, grid and SRAM positions, with
+  its own sign-off configuration and checks (section 175 MHz grade).
+- The view check holds each layout's views to the periods of its own
+  sign-off configuration, and fails on views timed at other periods.
+- The fill check covers the grade's GDS.
+- CI runs its steps in two lanes side by side. On a clean clone of commit
+  b00ab56 it took 38 min, with trial layouts at four threads beside it.
+
+Still open: the stricter antenna deck has not been judged on any of the
+three layouts, and the route stage's hold repair pads ends that meet its
+margin (section Closed and open). The layouts carry no spare cells.
+
 ## 175 MHz grade
 
 The 175 MHz grade builds the fill-threshold revision's RTL by the whole
@@ -305,7 +343,8 @@ revision's views held to the grade's periods.
 
 The deck's extra rules (`signoff/stub_router_175_extra.toml`) passed on
 the grade's GDS with no marker in run r016 (commit b00ab56, 862 rules and
-density, 1 h 25 min), on a build whose GDS has r015's checksum. Not done
-for the grade: its release command, `make release-grade`, on a fresh clone. The grade's margins and the route's cause and fix are in the
+density, 1 h 25 min), on a build whose GDS has r015's checksum. Its
+release command, `make release-grade`, passed on a fresh clone of commit
+15b5785 (run r017, section Release 2.0). The grade's margins and the route's cause and fix are in the
 Stub router plan, section Speed grade 175 MHz, and in the records of runs
 r014 and r015.
