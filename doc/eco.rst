@@ -31,7 +31,8 @@ matter to it:
   frame's cutoff, and from the cycle in which written[b] reaches the cap (16
   to 240, 240 after reset). A new cap value is used from the cycle after
   the one in which it changes. No grant goes to a closed bank, so a bank
-  never holds more stubs than the cap.
+  never holds more stubs than the cap, unless the cap is lowered below the
+  bank's fill during the frame.
 * The layer of a stub is looked up in the link table, with its sector, when
   the stub enters the block, and travels beside the stub to the merge.
 * Each sector has four merge queues of eight entries, one per group of four
@@ -173,7 +174,7 @@ the frame before still holds the grant. Many of the 16 reserved slots then
 stay empty, and the rest of group 3's stubs of that frame become cutoff
 drops. A bank that is restricted but below its cap at the end of its frame
 keeps the older bank's preference until its cutoff, so its removals can
-delay the next frame's first grants by up to 13 cycles. How many reserved
+delay the next frame's first grants by up to 5 cycles. How many reserved
 slots fill therefore depends on how the layers are spread over the groups.
 
 Removing outer-layer heads without the grant, in parallel in every queue,

@@ -41,8 +41,8 @@ Pin             Domain    Clears                                        While lo
 ``core_rst_n``  core_clk  Datapath, frame state, core counters,         Sector ports idle, link words ignored,
                           FRAME_STATUS                                  AXI accesses to core registers end in SLVERR
 ``cfg_rst_n``   cfg_clk   AXI slave, link tables (all invalid),         AXI ready and valid outputs low, every stub
-                          LINK_ENABLE (all enabled), SECTOR_CONTROL     dropped as unmapped
-                          (cap 240)
+                          LINK_ENABLE (all enabled), SECTOR_CONTROL     dropped as unmapped from the third
+                          (cap 240)                                     ``cfg_clk`` rising edge after the pin falls
 ==============  ========  ============================================  ============================================
 
 A core reset keeps the link tables, LINK_ENABLE and SECTOR_CONTROL. A

@@ -70,7 +70,10 @@ Registers
 Byte addresses. RW registers are in the ``cfg_clk`` domain; core-domain
 registers are read-only. Counters are 32 bits, wrap, are cleared by a core
 reset and are not cleared by reads. A counter read returns its value at one
-``core_clk`` edge between the read's acceptance and ``axi_rvalid``.
+``core_clk`` edge between the read's acceptance and ``axi_rvalid``. Each
+counter includes an event from no later than the fourth ``core_clk`` edge
+after the event's cycle (the word or pulse at the west pins, or the grant,
+discard or header at the sector merge).
 
 ====================  ===================  =========  ==========  ===========================================
 Address               Name                 Access     Reset       Fields
@@ -82,7 +85,7 @@ Address               Name                 Access     Reset       Fields
                                                                   [10:8] reserved, read as 0, writes ignored
 0x00C                 STATUS               RO         see below   [0] core in reset (cfg domain)
 0x010                 FRAME_STATUS         RO (core)  0           [7:0] frame number, [8] frame in progress,
-                                                                  [9] acquire frame
+                                                                  [9] acquire frame, for the whole frame
 0x014                 SYNC_ERRORS          RO (core)  0           misplaced frame_sync pulses
 0x018                 MISSING_SYNCS        RO (core)  0           frames started without a pulse
 0x01C                 RESYNCS              RO (core)  0           frame numbers taken from the vote
@@ -98,6 +101,8 @@ Address               Name                 Access     Reset       Fields
 0x90C + 0x10*s        SECTOR_TRUNCATED     RO (core)  0           headers with the truncation flag set
 ====================  ===================  =========  ==========  ===========================================
 
+Bits that the table does not list read as 0, and writes to them are ignored.
+
 STATUS reads are always OKAY. Bit 0 is the core's synchronous clear (section
 Resets of the specification) passed through a two-flop synchronizer on
 ``cfg_clk``: it rises two ``cfg_clk`` edges after the clear is asserted and
@@ -106,8 +111,12 @@ change it. The SLVERR rule for core-domain registers follows this bit. During a 
 accepts nothing.
 
 A write to a link table entry, LINK_ENABLE or SECTOR_CONTROL is seen by the
-core within four ``core_clk`` cycles after ``axi_bvalid`` rises. A stub that
-meets the change earlier may see the old or the new value.
+core within four ``core_clk`` cycles after ``axi_bvalid`` rises. For a table
+entry and LINK_ENABLE, every word at the west pins from the fourth
+``core_clk`` edge after ``axi_bvalid`` rises is looked up and enabled with
+the new value. A stub that meets the change earlier may see the old or the
+new value. The Fill-threshold revision document gives the same for
+SECTOR_CONTROL in its section Writes during a frame.
 
 Accounting
 ----------

@@ -74,7 +74,7 @@ Frames
 ------
 
 ``frame_sync`` is a one-cycle pulse in the first cycle of each frame at the
-pins. A word belongs to the frame that is in progress in the cycle in which
+pins. Every cycle in which ``frame_sync`` is high counts as a pulse. A word belongs to the frame that is in progress in the cycle in which
 it is at the west pins. A frame's position counts from 0 in its first cycle.
 
 * Before the first ``frame_sync`` pulse after a core reset no frame is in

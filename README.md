@@ -40,7 +40,7 @@ empty.
 | Hold, slow and fast corners | 50 ps uncertainty | +0.169 ns slow, +0.035 ns fast | +0.170 ns slow, +0.035 ns fast | +0.261 ns slow, +0.068 ns fast |
 | Scan shift | 25 MHz (40 ns), every chain | +26.91 ns setup, +0.035 ns hold; 32 chains shift | +26.90 ns setup, +0.035 ns hold; 32 chains shift | +27.06 ns setup, +0.068 ns hold; 32 chains shift |
 | Port budgets | 2.6, 3.2, 2.9 and 6.5 ns | met (sign-off `sdc` and `slack`) | met | met |
-| Throughput under full load | 1,920 stubs per frame | 1,920 | 1,920 with the field at 0; 1,890 with threshold 7 (`threshold_workload`) | as the fill-threshold revision |
+| Throughput under full load | 1,920 stubs per frame | 1,920 | 1,920 with the field at 0; 1,890 with threshold 7 and cap 240, the least of the 8 steady frames of `threshold_workload`, where every link is valid every cycle, link l sends module (c + l) mod 4 in the testbench's cycle c, and module m of link l maps to sector (l + 2m) mod 8 with layer m and no overlap | as the fill-threshold revision |
 | Header latency | 13 cycles at most | 13 in every run | 13 in every run | 13 in every run |
 | Size | about 105,000 cells | 104,499 synthesized cells | 104,887 synthesized cells | 105,101 synthesized cells |
 | Outline | die 2,903.52 x 1,833.30 um | frozen at RTL freeze | same outline, pins and clock tree (sign-off `frozen`) | same outline, pins, grid and SRAM positions |
