@@ -7,8 +7,10 @@ module register_file
   input  logic cfg_rst_n,
   input  logic cfg_clear,
   input  logic core_clk,
+  input  logic core_rst_n,
   input  logic core_clear,
   input  logic scan_en,
+  input  logic scan_mode,
 
   // Write request from the AXI slave
   input  logic write_request,
@@ -58,13 +60,33 @@ module register_file
   localparam logic [4:0] SCHEDULER_UNIT = 5'd24;
 
   // Core reset seen from cfg_clk
+  // Set a flag from the pin itself, because the clear reaches cfg_clk only
+  // about 30 ns after the pin falls. The flag passes a synchronizer of its own.
+  logic core_pin_released;
+  logic core_pin_low;
   logic core_in_reset;
+  logic core_reset_state;
+
+  reset_sync u_core_pin_flag (
+    .clk      (cfg_clk),
+    .rst_n    (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(core_pin_released)
+  );
+
+  bit_sync u_core_pin_status (
+    .clk     (cfg_clk),
+    .data_in (!core_pin_released),
+    .data_out(core_pin_low)
+  );
 
   bit_sync u_core_status (
     .clk     (cfg_clk),
     .data_in (core_clear),
     .data_out(core_in_reset)
   );
+
+  assign core_reset_state = core_pin_low || core_in_reset;
 
   // Write decode
   logic write_control;
@@ -158,6 +180,7 @@ module register_file
   logic [7:0] table_entry;
   logic [4:0] next_unit;
   logic next_from_core;
+  logic next_status;
   logic next_error;
   logic [31:0] next_local_data;
 
@@ -170,9 +193,8 @@ module register_file
 
   always_comb begin
     next_from_core = read_link_counter || read_sector_counter || read_scheduler;
+    next_status = read_control && !read_scheduler && (read_address[4:2] == STATUS_WORD);
     next_error = !read_control && !read_table && !next_from_core;
-    if (next_from_core && core_in_reset)
-      next_error = 1'b1;
 
     if (read_link_counter)
       next_unit = {1'b0, read_address[7:4]};
@@ -192,8 +214,6 @@ module register_file
           next_local_data = {16'b0, link_enable};
         CONTROL_WORD:
           next_local_data = {24'b0, cap};
-        STATUS_WORD:
-          next_local_data = {31'b0, core_in_reset};
         default:
           next_local_data = '0;
       endcase
@@ -205,6 +225,8 @@ module register_file
   logic request_clk;
   logic [4:0] core_unit;
   logic from_core;
+  logic status_read;
+  logic request_error;
   logic [31:0] local_data;
 
   clock_gate u_request_gate (
@@ -219,13 +241,15 @@ module register_file
       read_select <= '0;
       core_unit <= '0;
       from_core <= 1'b0;
-      read_error <= 1'b0;
+      status_read <= 1'b0;
+      request_error <= 1'b0;
       local_data <= '0;
     end else begin
       read_select <= read_address[3:2];
       core_unit <= next_unit;
-      from_core <= next_from_core && !next_error;
-      read_error <= next_error;
+      from_core <= next_from_core;
+      status_read <= next_status;
+      request_error <= next_error;
       local_data <= next_local_data;
     end
   end
@@ -267,8 +291,22 @@ module register_file
     core_capture <= core_data;
   end
 
-  // Read response
+  // Decide the response at the edge that loads it, three cfg edges after the
+  // request. The synchronizer then shows the pin as it was at the first edge
+  // after the request, so a pin that is low when the read is accepted always
+  // gives SLVERR, and core data is passed only when no reset could reach it.
+  logic core_error;
+
+  assign core_error = from_core && core_reset_state;
+
   assign read_done = read_stage[2];
-  assign read_data = from_core ? core_capture : local_data;
+  assign read_error = request_error || core_error;
+
+  always_comb begin
+    if (from_core)
+      read_data = core_error ? '0 : core_capture;
+    else
+      read_data = {local_data[31:1], local_data[0] || (status_read && core_reset_state)};
+  end
 
 endmodule

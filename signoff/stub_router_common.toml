@@ -55,7 +55,7 @@ output_ns = [0.0, 1.0]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset pin is asynchronous and reaches only its domain's reset and clear synchronizers"
+reason = "each reset pin is asynchronous and reaches only reset and clear synchronizers: its own domain's, and for core_rst_n also the core reset flag on cfg_clk"
 
 [[allow]]
 what = "constant_output"
