@@ -57,10 +57,12 @@ module frame_scheduler
   endfunction
 
   // Frame sync input register
+  // It steps the sync counters and the frame registers, which the cfg side
+  // reads, so it is cleared with them and not asynchronously.
   logic sync_pulse;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge core_clk) begin
+    if (core_clear)
       sync_pulse <= 1'b0;
     else
       sync_pulse <= frame_sync;
@@ -365,13 +367,15 @@ module frame_scheduler
 
   clock_gate u_decision_gate (
     .clk        (core_clk),
-    .enable     (leaders_done),
+    .enable     (leaders_done || core_clear),
     .test_enable(scan_en),
     .gated_clk  (decision_clk)
   );
 
-  always_ff @(posedge decision_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // Clear the decision synchronously, because it steps the resync counter
+  // and the frame number
+  always_ff @(posedge decision_clk) begin
+    if (core_clear) begin
       vote_replace <= 1'b0;
       vote_tag <= '0;
     end else begin

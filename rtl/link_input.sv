@@ -114,8 +114,10 @@ module link_input
 
   // Register the events one cycle before counting them, because the frame
   // check and the group queue write leave no time for the counter adders.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // Clear them with the counters and not asynchronously, so that a core reset
+  // can never change a counter's step inside its setup window.
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
       received_event <= 1'b0;
       tag_error_event <= 1'b0;
       unmapped_event <= 1'b0;

@@ -448,8 +448,10 @@ module sector_merge
   logic [DROP_STEP_WIDTH-1:0] full_drop_step;
   logic [DROP_STEP_WIDTH-1:0] cutoff_drop_step;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // Clear the steps with the counters, because the read register adds them
+  // and the cfg side reads it. An asynchronous clear could tear that sum.
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
       written_step <= 1'b0;
       truncated_step <= 1'b0;
       full_drop_step <= '0;
