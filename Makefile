@@ -666,9 +666,28 @@ four-state-placed:
 	@$(MAKE) --no-print-directory four-state FOUR_STATE_VIEWS=placed
 
 # Check that no register read by the other clock domain has an asynchronous reset
-.PHONY: check-resets
+.PHONY: check-resets check-resets-fails
 check-resets: $(SYNTH_NETLIST)
 	python3 scripts/check_shared_resets.py --liberty $(SLOW_CELL_LIB) --liberty $(SLOW_SRAM_LIB) $(SYNTH_NETLIST)
+
+# Show the shared-reset check failing on a copy of the netlist in which the
+# written step of sector 3, which its read register adds, takes the core's
+# asynchronous reset
+RESETS_FAIL_DIR = $(BUILD)/check_resets_fails
+RESETS_FAIL_FLOP = g_sector[3].u_merge.written_step
+
+check-resets-fails: $(SYNTH_NETLIST)
+	@mkdir -p $(RESETS_FAIL_DIR)
+	@python3 scripts/break_netlist.py --netlist $(SYNTH_NETLIST) --out $(RESETS_FAIL_DIR)/$(DESIGN).v \
+	  --flop '$(RESETS_FAIL_FLOP)$$' --reset-from 'g_sector[3].u_merge.round_robin_start[0]$$'
+	@python3 scripts/check_shared_resets.py --liberty $(SLOW_CELL_LIB) --liberty $(SLOW_SRAM_LIB) \
+	  $(RESETS_FAIL_DIR)/$(DESIGN).v > $(RESETS_FAIL_DIR)/check.log 2>&1; status=$$?; \
+	 grep "FAIL" $(RESETS_FAIL_DIR)/check.log; \
+	 if [ $$status -eq 1 ] && grep -qF 'FAIL \$(RESETS_FAIL_FLOP) (' $(RESETS_FAIL_DIR)/check.log; then \
+	   echo "check-resets-fails: the shared-reset check failed on the written step as it must"; \
+	 else \
+	   echo "check-resets-fails: MISSED, exit $$status"; exit 1; \
+	 fi
 
 # Whole sign-off: the routed block, the sign-off command and the project's
 # own checks, each run even when one before it fails

@@ -571,6 +571,59 @@ def main():
                 failures.append(index)
     report(f"{len(crossing)} flip-flops feed another clock domain")
 
+    # Find the registers that load the crossing registers, and the flops
+    # that load those, each through combinational cells only
+    def data_pins(index):
+        cell = cells[netlist.instances[index].cell]
+        resets = {pin for pin, _ in cell.reset_pins}
+        return [pin for pin in cell.inputs if pin not in cell.clock_pins and pin not in resets]
+
+    def loaders(roots):
+        found = {}
+        seen = set()
+        for root in roots:
+            instance = netlist.instances[root]
+            stack = [bit for pin in data_pins(root) for bit in instance.pins.get(pin, ())]
+            while stack:
+                bit = stack.pop()
+                if bit in seen:
+                    continue
+                seen.add(bit)
+                if bit in design.aliases:
+                    stack.append(design.aliases[bit])
+                    continue
+                driver = design.drivers.get(bit)
+                if driver is None:
+                    continue
+                index, _ = driver
+                kind = design.kind(index)
+                if kind == "flop":
+                    found.setdefault(index, root)
+                elif kind in ("comb", "buffer", "inverter"):
+                    driver_instance = netlist.instances[index]
+                    for pin in cells[driver_instance.cell].inputs:
+                        stack.extend(driver_instance.pins.get(pin, ()))
+        return found
+
+    crossing_set = set(crossing)
+    read_sources = {index: root for index, root in loaders(crossing).items() if index not in crossing_set}
+    step_sources = {index: root for index, root in loaders(read_sources).items()
+                    if index not in crossing_set and index not in read_sources}
+    report(f"{len(read_sources)} flip-flops load them, and {len(step_sources)} flip-flops load those")
+
+    # Registers among those that hold their value, such as counters, are read
+    # as a whole too, so the flops that step them are checked as well
+    held = [index for index in sorted(step_sources) if index in loaders([index])]
+    covered = crossing_set | set(read_sources) | set(step_sources)
+    state_sources = {index: root for index, root in loaders(held).items() if index not in covered}
+    report(f"{len(held)} of those hold their value, and {len(state_sources)} more flip-flops step them")
+
+    torn = []
+    for sources in (read_sources, step_sources, state_sources):
+        for index in sorted(sources):
+            if index in live:
+                torn.append((index, sources[index]))
+
     # Name the flops that a failing flop feeds
     def destinations(index):
         own = domains[index]
@@ -590,16 +643,30 @@ def main():
         return found
 
     elapsed = time.time() - start
-    if failures:
-        for index in failures:
-            instance = netlist.instances[index]
-            targets = ", ".join(destinations(index))
-            report(f"FAIL {instance.name} ({domains[index]}) has a live asynchronous reset and feeds {targets}")
-        report(f"FAIL {len(failures)} of {len(crossing)} flip-flops read by another domain "
-               f"have a live asynchronous reset ({elapsed:.1f} s)")
+    for index in failures:
+        instance = netlist.instances[index]
+        targets = ", ".join(destinations(index))
+        report(f"FAIL {instance.name} ({domains[index]}) has a live asynchronous reset and feeds {targets}")
+    # Name each failing register once, with its bit count
+    groups = {}
+    for index, target in torn:
+        register = re.sub(r"(\[\d+\])?\$.*$", "", netlist.instances[index].name)
+        groups.setdefault(register, []).append((index, target))
+    for register, members in list(groups.items())[:120]:
+        index, target = members[0]
+        report(f"FAIL {register} ({len(members)} bits, {domains[index]}) has a live asynchronous reset "
+               f"and loads {netlist.instances[target].name}, which another domain reads")
+    if failures or torn:
+        if failures:
+            report(f"FAIL {len(failures)} of {len(crossing)} flip-flops read by another domain "
+                   f"have a live asynchronous reset")
+        if torn:
+            report(f"FAIL {len(torn)} flip-flops with a live asynchronous reset load a register "
+                   f"that another domain reads ({elapsed:.1f} s)")
         return 1
-    report(f"PASS {len(crossing)} flip-flops feed another domain and none has a live asynchronous reset; "
-           f"{len(flops)} flip-flops, {len(live)} with live resets ({elapsed:.1f} s)")
+    report(f"PASS {len(crossing)} flip-flops feed another domain, and neither they nor the "
+           f"{len(read_sources) + len(step_sources) + len(state_sources)} flip-flops that load them "
+           f"have a live asynchronous reset; {len(flops)} flip-flops, {len(live)} with live resets ({elapsed:.1f} s)")
     return 0
 
 

@@ -170,7 +170,7 @@ runs are listed in `tools/README.rst`; their command lines are kept in
 | `make check-floorplan` | holds the placed layout to the floorplan and scan plan |
 | `make check-layout` | holds the routed block to the flow's own checks |
 | `make equiv`, `make equiv-final`, `make equiv-eco` | proves the synthesized, the routed and the revision's routed netlist equal to their RTL |
-| `make check-resets`, `make check-resets-eco` | fails when a register read by the other clock domain has an asynchronous reset |
+| `make check-resets`, `make check-resets-eco`, `make check-resets-fails` | fails when a register read by the other clock domain, or a flop that loads or steps it, has an asynchronous reset, and shows the check failing |
 | `make reference` | reference model runs at `BUFFER_DEPTH` 2, 8 and 12 |
 | `make scan-shift`, `make scan-shift-eco` | shifts a pattern through all 32 chains |
 | `make four-state`, `make four-state-placed`, `make four-state-eco` | four-state reset runs |
