@@ -196,6 +196,8 @@ module stub_router_tb;
   logic [15:0] bad_tag_next = '0;
   int bad_tag_rate = 0;
   bit core_reset_hold = 1'b1;
+  int reset_answers_slverr = 0;
+  int reset_answers_okay = 0;
   bit restart_after_reset = 1'b0;
   bit all_links_after_reset = 1'b0;
 
@@ -1050,6 +1052,27 @@ module stub_router_tb;
     end
   end
 
+  // Pin level at each core_clk edge, with the edges of the last read request
+  // and acceptance, sampled before the edge
+  localparam int EDGE_HISTORY = 64;
+  bit pin_at_edge [EDGE_HISTORY];
+  int edge_count = 0;
+  int request_edge = -1;
+  int accept_edge = -1;
+  int fall_edge = -1;
+  bit request_seen = 1'b0;
+  logic [1:0] core_read_response;
+
+  always @(negedge core_clk) begin
+    #(period_ns * 0.4);
+    edge_count++;
+    pin_at_edge[edge_count % EDGE_HISTORY] = core_rst_n;
+    if (core_rst_n === 1'b0 && pin_at_edge[(edge_count - 1) % EDGE_HISTORY]) fall_edge = edge_count;
+    if (axi_arvalid && !request_seen) request_edge = edge_count;
+    request_seen = axi_arvalid;
+    if (!cfg_clk && axi_arvalid && axi_arready) accept_edge = edge_count;
+  end
+
   // Waits
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge core_clk);
@@ -1128,11 +1151,13 @@ module stub_router_tb;
   endtask
 
   // AXI read; the model is sampled every core cycle while it is in flight
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          input int delay = 0);
     int waited;
     data = '0;
     response = 2'b11;
     cfg_edge();
+    repeat (delay) @(negedge core_clk);
     axi_araddr = address;
     axi_arvalid = 1'b1;
     axi_rready = 1'b1;
@@ -1211,12 +1236,13 @@ module stub_router_tb;
   endfunction
 
   // Read a core register and check it against the model over the read's window
-  task automatic check_core_read(input logic [11:0] address, output logic [31:0] data);
+  task automatic check_core_read(input logic [11:0] address, output logic [31:0] data, input int delay = 0);
     logic [1:0] response;
     bit any_reset;
     bit all_reset;
     bit matched;
-    axi_read(address, data, response);
+    axi_read(address, data, response, delay);
+    core_read_response = response;
     if (response == 2'b11) return;
     any_reset = 1'b0;
     all_reset = 1'b1;
@@ -1884,6 +1910,8 @@ module stub_router_tb;
     wait_source_frame_start();
     traffic_on = 1'b1;
     repeat (2) wait_source_frame_start();
+    reads_around_short_resets();
+    wait_source_frame_start();
     wait_source_position(30);
 
     // Assert the core reset inside the vote window, with links and frame_sync still running
@@ -1911,6 +1939,75 @@ module stub_router_tb;
     wait_status(1'b0);
     check_core_read(link_counter_address(0, RECEIVED), data);
     repeat (3) wait_source_frame_start();
+  endtask
+
+  // Check the answer of the last core register read against the pin. A read
+  // accepted at cfg_clk edge A ends in SLVERR with data 0 exactly when the pin
+  // is low at some time between edges A-1 and A+1, which are two core_clk
+  // edges away from A.
+  task automatic check_reset_answer(input logic [11:0] address, input logic [31:0] data, input string label);
+    bit pin_low;
+    pin_low = 1'b0;
+    for (int e = accept_edge - 2; e <= accept_edge + 2; e++) pin_low |= !pin_at_edge[e % EDGE_HISTORY];
+    if (pin_low && (core_read_response != SLVERR || data != 32'h0))
+      fail($sformatf("%s: read of 0x%03h accepted %0d core_clk edges after the pin fell: 0x%08h response %0d, expected SLVERR",
+                     label, address, accept_edge - fall_edge, data, core_read_response));
+    if (!pin_low && core_read_response != OKAY)
+      fail($sformatf("%s: read of 0x%03h accepted %0d core_clk edges after the pin fell, with the pin high: response %0d",
+                     label, address, accept_edge - fall_edge, core_read_response));
+    if (pin_low) reset_answers_slverr++;
+    else reset_answers_okay++;
+  endtask
+
+  // Core register reads presented 0 to 7 core_clk cycles before a short core
+  // reset, at both cfg_clk phases, then read again after the reset
+  task automatic reads_around_short_resets();
+    logic [11:0] addresses [4];
+    logic [11:0] address;
+    logic [31:0] data;
+    int holds [2];
+    string label;
+    addresses[0] = FRAME_STATUS_ADDRESS;
+    addresses[1] = link_counter_address(2, RECEIVED);
+    addresses[2] = sector_counter_address(5, WRITTEN);
+    addresses[3] = link_counter_address(9, TAG_ERRORS);
+    holds[0] = 6;
+    holds[1] = 40;
+    announce("reads around short core resets");
+    foreach (holds[h]) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int lead = 0; lead < 8; lead++) begin
+          address = addresses[lead % 4];
+          label = $sformatf("reset of %0d cycles, phase %0d, lead %0d", holds[h], phase, lead);
+          wait_source_frame_start();
+          wait_source_position(90 + 16 * (lead % 4));
+
+          // Fall lead cycles after the request, which the read presents two negative edges after this one
+          cfg_edge();
+          fork
+            begin
+              check_core_read(address, data, phase);
+              check_reset_answer(address, data, label);
+            end
+            begin
+              repeat (2 + phase + lead) @(posedge core_clk);
+              core_reset_hold = 1'b1;
+              repeat (holds[h]) @(posedge core_clk);
+              core_reset_hold = 1'b0;
+            end
+          join
+          if (fall_edge - request_edge != lead)
+            fail($sformatf("%s: the pin fell %0d cycles after the request", label, fall_edge - request_edge));
+
+          // Read after the flag has cleared
+          repeat (4) cfg_edge();
+          check_core_read(address, data);
+          check_reset_answer(address, data, {label, ", after the reset"});
+        end
+      end
+    end
+    announce($sformatf("reads around short core resets: %0d SLVERR and %0d OKAY answers", reset_answers_slverr,
+                       reset_answers_okay));
   endtask
 
   task automatic check_core_reset();
