@@ -88,12 +88,15 @@ given ``depth``.
        can go metastable and corrupt a group queue pointer. A core reset can
        also tear a counter that the cfg side is reading. The clock-domain
        crossing check does not judge reset crossings.
-     - Registers that the other domain reads have no asynchronous reset and
-       are cleared on their own clock. The cfg side learns of a core reset
-       through a synchronizer and answers core register accesses with SLVERR.
-     - ``test=core_reset``, ``test=cfg_reset``, and ``make check-resets``,
-       which fails when a flop that feeds the other domain has an
-       asynchronous reset (seen to fail on two altered netlists)
+     - Registers that the other domain reads, and the flops that load or
+       step them, have no asynchronous reset and are cleared on their own
+       clock. The core reset pin sets a flag on the cfg side at once, and a
+       core register read is answered SLVERR when that flag, synchronized, is
+       set at the edge that loads the response.
+     - ``test=core_reset`` (reads around short core resets), ``test=cfg_reset``,
+       and ``make check-resets``, which fails when a flop that feeds the
+       other domain, or loads or steps such a register, has an asynchronous
+       reset (``make check-resets-fails``)
    * - R7
      - minor
      - The locked ceiling of 210,000 cells, with the size ratio of 1.5, lets

@@ -39,7 +39,7 @@ runs from the second rising edge of its clock after the pin rises.
 Pin             Domain    Clears                                        While low
 ==============  ========  ============================================  ============================================
 ``core_rst_n``  core_clk  Datapath, frame state, core counters,         Sector ports idle, link words ignored,
-                          FRAME_STATUS                                  AXI accesses to core registers end in SLVERR
+                          FRAME_STATUS                                  AXI reads of core registers end in SLVERR
 ``cfg_rst_n``   cfg_clk   AXI slave, link tables (all invalid),         AXI ready and valid outputs low, every stub
                           LINK_ENABLE (all enabled), SECTOR_CONTROL     dropped as unmapped
                           (cap 240)
@@ -49,11 +49,15 @@ A core reset keeps the link tables, LINK_ENABLE and SECTOR_CONTROL. A
 configuration reset leaves the datapath running. After a core reset the block
 waits for the first ``frame_sync`` pulse before it accepts stubs.
 
+A read of a core register that is accepted while ``core_rst_n`` is low always
+ends in SLVERR. The exact window, and the ``cfg_clk`` edge at which the
+response and STATUS bit 0 sample the core's reset state, are given in the
+interface description, section Core reset and reads.
+
 Hold a reset pin low for at least three ``cfg_clk`` cycles (38.7 ns). The
-clears are taken from the pins by two-flop synchronizers, and the cfg side
-sees a core reset only through a synchronizer of its own on ``cfg_clk``, so a
-shorter pulse can be missed by part of the block. At power-up, keep both
-pins low until both clocks run.
+clears are taken from the pins by two-flop synchronizers, so a shorter pulse
+can be missed by part of the block. At power-up, keep both pins low until
+both clocks run.
 
 Scan
 ----

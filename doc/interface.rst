@@ -61,8 +61,8 @@ value. A read accepted after ``axi_bvalid`` of a write returns the written
 value.
 
 Responses are SLVERR, with read data 0 and no effect, for an address that is
-not in the map, a write to a read-only register, and any access to a
-core-domain register while the core is in reset (STATUS bit 0 set).
+not in the map, a write to a read-only register, and a read of a core-domain
+register that meets a core reset (below).
 
 Registers
 ---------
@@ -98,16 +98,38 @@ Address               Name                 Access     Reset       Fields
 0x90C + 0x10*s        SECTOR_TRUNCATED     RO (core)  0           headers with the truncation flag set
 ====================  ===================  =========  ==========  ===========================================
 
-STATUS reads are always OKAY. Bit 0 is the core's synchronous clear (section
-Resets of the specification) passed through a two-flop synchronizer on
-``cfg_clk``: it rises two ``cfg_clk`` edges after the clear is asserted and
-falls two edges after it is released, and a configuration reset does not
-change it. The SLVERR rule for core-domain registers follows this bit. During a configuration reset the AXI slave
-accepts nothing.
-
 A write to a link table entry, LINK_ENABLE or SECTOR_CONTROL is seen by the
 core within four ``core_clk`` cycles after ``axi_bvalid`` rises. A stub that
 meets the change earlier may see the old or the new value.
+
+Core reset and reads
+--------------------
+
+Let A be the ``cfg_clk`` rising edge that accepts a read, at which
+``axi_arvalid`` and ``axi_arready`` are both high. The block keeps a
+``cfg_clk`` flag that is set as soon as ``core_rst_n`` falls and cleared at
+the second ``cfg_clk`` rising edge after the pin rises. It samples the flag at
+edge A+1 through a two-flop synchronizer and decides the response at edge
+A+3, the edge at which ``axi_rvalid`` rises, so the read latency does not
+change.
+
+=========================================  ======================================
+``core_rst_n`` between edges A-1 and A+1   Read of a core-domain register
+=========================================  ======================================
+Low at any time, including at edge A       SLVERR, read data 0
+High throughout                            OKAY, with the register's value
+=========================================  ======================================
+
+A pin that changes within a flop's setup or hold window of edge A-1 or A+1
+can give either answer. An OKAY answer then carries the value from before
+the pin fell, or the cleared value after it rose, and never a mix of the two.
+The core-domain registers are read-only, so every write to them ends with
+SLVERR in any case.
+
+STATUS reads are always OKAY. Bit 0 is the same synchronized flag, read at
+edge A+3 of the STATUS read, so it is 1 exactly when a core-domain read
+accepted at the same edge A would end with SLVERR. A configuration reset does
+not change it. During a configuration reset the AXI slave accepts nothing.
 
 Accounting
 ----------

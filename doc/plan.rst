@@ -43,9 +43,11 @@ register_file      1           cfg       Control registers, table writes, pipeli
 event_counter      99          core      One per counter of the register map
 clock_gate         many        both      ``sg13g2_slgcp_1`` with ``scan_en`` on its test
                                          enable
-reset_sync         2           both      Asynchronous reset, one per domain
+reset_sync         3           both      Asynchronous reset, one per domain, and the
+                                         core reset flag on ``cfg_clk``
 clear_sync         2           both      Synchronous clear, one per domain
-bit_sync           1           cfg       Core reset state for STATUS bit 0
+bit_sync           2           cfg       Core reset flag and core clear, for core
+                                         register reads and STATUS bit 0
 =================  ==========  ========  ====================================================
 
 Each of the 32 group and sector pairs has two ``transport_stage`` instances.
@@ -384,9 +386,12 @@ these registers clears at the same edge, and the other domain never samples a
 half-cleared value. Use only one ``clear_sync`` per domain, because two
 synchronizers on the same pin can resolve one edge a cycle apart.
 
-The cfg side learns that the core is in reset through a ``bit_sync`` on
-``cfg_clk``, which samples the core clear. Its output is STATUS bit 0 and
-turns core register accesses into SLVERR.
+The cfg side learns that the core is in reset from a flag that
+``core_rst_n`` sets at once, a ``reset_sync`` on ``cfg_clk``, and from the
+core clear. Each passes a ``bit_sync`` on ``cfg_clk``. Their OR is STATUS bit
+0, and it turns a core register read into SLVERR at the edge that loads the
+response, so that a read accepted while the pin is low never returns core
+data.
 
 Clock gates
 ~~~~~~~~~~~

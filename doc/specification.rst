@@ -296,8 +296,11 @@ Each domain has an active-low reset pin, asserted asynchronously.
   synchronizer and leaves reset at the second rising edge of its clock after
   the pin rises. In scan mode the synchronizer is bypassed.
 * Registers that the other domain reads (link tables, link enables, the
-  sector control register, counters and frame status) have no asynchronous
-  reset. They are cleared synchronously by a clear signal from a two-flop
+  sector control register, counters and frame status), and the flops that
+  load or step them (the counter steps of the link inputs and sector merges,
+  the scheduler's ``frame_sync`` register and vote decision), have no
+  asynchronous reset, so a reset cannot tear a value on its way to the other
+  domain. They are cleared synchronously by a clear signal from a two-flop
   synchronizer without asynchronous reset, so both edges of the clear are
   timed and every bit clears at the same edge. The clear is active from the
   second rising edge after the pin falls to the second rising edge after it
@@ -314,9 +317,15 @@ rises.
 Core reset alone clears the datapath, the frame state and the core counters,
 keeps the link tables, enables and sector control register, holds the sector
 ports idle and ignores link words. Frames in progress are lost: they get no
-cutoff, header or reopen. AXI accesses to core-domain registers
-then end with SLVERR. After release the core waits for the first
+cutoff, header or reopen. After release the core waits for the first
 ``frame_sync`` pulse, and the first frame is an acquire frame.
+
+Reads of core-domain registers end with SLVERR while ``core_rst_n`` is low.
+The pin itself sets a ``cfg_clk`` flag, without waiting for the clear, and
+the flag passes a two-flop synchronizer. The response is decided when it is
+loaded, three ``cfg_clk`` edges after the read is accepted, so a pin that is
+low at the accepting edge always gives SLVERR. The interface description,
+section Core reset and reads, gives the exact window.
 
 Configuration reset alone clears the AXI slave, the link tables (every entry
 invalid), the link enables (to all enabled) and the sector control register
