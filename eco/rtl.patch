@@ -17,7 +17,7 @@
  
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -28,6 +28,7 @@
+@@ -30,6 +30,7 @@
    // Configuration read by the core
    output logic [LINKS-1:0] link_enable,
    output logic [7:0] cap,
@@ -25,7 +25,7 @@
  
    // Link table writes and entries
    output logic [LINKS-1:0] table_write_enable,
-@@ -82,6 +83,7 @@
+@@ -104,6 +105,7 @@
    // writes at a clock edge.
    logic [1:0] enable_byte_write;
    logic cap_write;
@@ -33,7 +33,7 @@
    logic [15:0] write_value;
  
    always_ff @(posedge cfg_clk) begin
-@@ -89,6 +91,7 @@
+@@ -111,6 +113,7 @@
        table_write_enable <= '0;
        enable_byte_write <= '0;
        cap_write <= 1'b0;
@@ -41,7 +41,7 @@
        write_done <= 1'b0;
        write_error <= 1'b0;
      end else begin
-@@ -96,6 +99,7 @@
+@@ -118,6 +121,7 @@
          table_write_enable[link] <= write_request && write_table && write_strobe[0] && (write_address[9:6] == 4'(link));
        enable_byte_write <= {2{write_request && write_enable_register}} & write_strobe;
        cap_write <= write_request && write_control_register && write_strobe[0];
@@ -49,7 +49,7 @@
        write_done <= write_request;
        write_error <= write_request && !write_table && !write_enable_register && !write_control_register;
      end
-@@ -149,6 +153,16 @@
+@@ -171,6 +175,16 @@
        cap <= write_value[7:0];
    end
  
@@ -66,15 +66,15 @@
    // Read decode
    logic read_control;
    logic read_table;
-@@ -191,7 +205,7 @@
+@@ -213,7 +227,7 @@
          ENABLE_WORD:
            next_local_data = {16'b0, link_enable};
          CONTROL_WORD:
 -          next_local_data = {24'b0, cap};
 +          next_local_data = {21'b0, threshold, cap};
-         STATUS_WORD:
-           next_local_data = {31'b0, core_in_reset};
          default:
+           next_local_data = '0;
+       endcase
 --- a/rtl/sector_merge.sv
 +++ b/rtl/sector_merge.sv
 @@ -17,6 +17,9 @@
@@ -173,7 +173,7 @@
    logic written_step;
    logic truncated_step;
    logic [DROP_STEP_WIDTH-1:0] full_drop_step;
-@@ -455,9 +484,9 @@
+@@ -457,9 +486,9 @@
        full_drop_step <= '0;
        cutoff_drop_step <= '0;
      end else begin
@@ -203,7 +203,7 @@
        .write_valid     (bank_write_valid),
        .write_bank      (bank_write_bank),
        .write_address   (bank_write_address),
-@@ -328,6 +330,7 @@
+@@ -330,6 +332,7 @@
      .read_data          (read_data),
      .link_enable        (link_enable),
      .cap                (cap),
