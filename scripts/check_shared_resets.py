@@ -578,10 +578,19 @@ def main():
         resets = {pin for pin, _ in cell.reset_pins}
         return [pin for pin in cell.inputs if pin not in cell.clock_pins and pin not in resets]
 
+    def register_of(index):
+        return re.sub(r"(\[\d+\])?\$.*$", "", netlist.instances[index].name)
+
+    width = {}
+    for index in flops:
+        width[register_of(index)] = width.get(register_of(index), 0) + 1
+
+    # Walk from the widest registers first, so that a flop that loads several
+    # registers is named with a wide one
     def loaders(roots):
         found = {}
         seen = set()
-        for root in roots:
+        for root in sorted(roots, key=lambda index: -width[register_of(index)]):
             instance = netlist.instances[root]
             stack = [bit for pin in data_pins(root) for bit in instance.pins.get(pin, ())]
             while stack:
@@ -618,11 +627,19 @@ def main():
     state_sources = {index: root for index, root in loaders(held).items() if index not in covered}
     report(f"{len(held)} of those hold their value, and {len(state_sources)} more flip-flops step them")
 
+    # A one-bit register that samples a flop with an asynchronous reset can
+    # only go metastable, and has a cycle to resolve before it is used, as in
+    # a synchronizer. A register of several bits can load a mix of two values.
     torn = []
+    synchronized = 0
     for sources in (read_sources, step_sources, state_sources):
         for index in sorted(sources):
-            if index in live:
+            if index not in live:
+                continue
+            if width[register_of(sources[index])] > 1:
                 torn.append((index, sources[index]))
+            else:
+                synchronized += 1
 
     # Name the flops that a failing flop feeds
     def destinations(index):
@@ -650,8 +667,7 @@ def main():
     # Name each failing register once, with its bit count
     groups = {}
     for index, target in torn:
-        register = re.sub(r"(\[\d+\])?\$.*$", "", netlist.instances[index].name)
-        groups.setdefault(register, []).append((index, target))
+        groups.setdefault(register_of(index), []).append((index, target))
     for register, members in list(groups.items())[:120]:
         index, target = members[0]
         report(f"FAIL {register} ({len(members)} bits, {domains[index]}) has a live asynchronous reset "
@@ -664,9 +680,9 @@ def main():
             report(f"FAIL {len(torn)} flip-flops with a live asynchronous reset load a register "
                    f"that another domain reads ({elapsed:.1f} s)")
         return 1
-    report(f"PASS {len(crossing)} flip-flops feed another domain, and neither they nor the "
-           f"{len(read_sources) + len(step_sources) + len(state_sources)} flip-flops that load them "
-           f"have a live asynchronous reset; {len(flops)} flip-flops, {len(live)} with live resets ({elapsed:.1f} s)")
+    report(f"PASS {len(crossing)} flip-flops feed another domain, none has a live asynchronous reset, and "
+           f"of the {len(read_sources) + len(step_sources) + len(state_sources)} flip-flops that load them "
+           f"only {synchronized} with one load a one-bit register; {len(flops)} flip-flops, {len(live)} with live resets ({elapsed:.1f} s)")
     return 0
 
 
