@@ -131,11 +131,13 @@ given ``depth``.
        valid words. If that first word carries a bad tag, the number is wrong,
        every later word fails the tag check, and nothing starts another
        resync. The router drops every stub for good.
-     - Every frame votes over the valid words at positions 0 to 63. An acquire
-       frame takes the vote. A checked frame takes it too when more window
-       words fail the check than pass it, and it checks words from position
-       80 on against the new value. One bad tag costs one stub, and a source
-       that has slipped costs at most 80 cycles of one frame.
+     - Every frame votes at position 80 over positions 0 to 63 and, when
+       that vote has fewer than two words, at position 160 over positions 0
+       to 143. An acquire frame checks no tag and takes a vote of two words
+       or more. A checked frame takes a vote that beats its own tag, and
+       leaves unchecked the words that it has not yet decided on after
+       position 80. One bad tag costs at most one stub, and a slipped source
+       at most positions 0 to 79 of one frame.
      - ``test=tags``, ``test=core_reset``
    * - R11
      - serious

@@ -91,7 +91,7 @@ it is at the west pins. A frame's position counts from 0 in its first cycle.
   frame starts at c+256, and the next frame is an acquire frame. Every
   misplaced pulse lengthens the frame again. A frame is therefore never
   shorter than 256 cycles, and it ends 256 cycles after its last misplaced
-  pulse. The frame position stops counting at 127, as no rule needs more.
+  pulse. The frame position stops counting at 255.
 * Every new frame toggles the bank bit and increments the 8-bit frame number.
   The bank bit, not the frame number, selects the SRAM bank, marks queue
   entries and names the closed state. Two successive frames therefore never
@@ -100,27 +100,49 @@ it is at the west pins. A frame's position counts from 0 in its first cycle.
 Frame number and tag vote
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each frame has a vote window: the valid words of enabled links at positions 0
-to 63. The vote is the tag value carried by the most words of the window;
-ties go to the lowest value. Two kinds of frame exist:
+The frame number follows the tags of the links through a vote. A frame has
+two decision points, at positions 80 and 160. The tally used at position 80
+counts the valid words of enabled links at positions 0 to 63 by their tag,
+and the tally used at position 160 counts those at positions 0 to 143. The
+vote of a tally is the tag carried by the most words, and ties go to the
+lowest value. A frame is decided at the first decision point at which its
+vote is carried by at least two words. A frame that is still undecided after
+position 160 ends undecided.
+
+Two kinds of frame exist:
 
 * Acquire frame: the first frame after a core reset, a frame after a sync
-  error, and a frame after an acquire frame whose window held no valid word.
-  Tags are not checked in an acquire frame. If its window held at least one
-  valid word, the low four bits of its frame number are replaced by the vote
-  at position 80 and the next frame is a checked frame; a resync is counted.
-* Checked frame: every valid word whose tag differs from the low four bits of
-  the frame number is a tag error and is dropped. If more window words failed
-  the check than passed it, the low four bits of the frame number are
-  replaced by the vote at position 80, a resync is counted (also when the
-  vote equals the old value), and words at positions 80 and later are
-  checked against the new value. Words at positions 0 to 79 were
-  checked against the old value.
+  error, and a frame after a frame that ended undecided. Tags are not checked
+  anywhere in an acquire frame. When it is decided, the low four bits of its
+  frame number take the vote at that decision point, a resync is counted,
+  and the next frame is a checked frame.
+* Checked frame: a valid word at positions 0 to 79 whose tag differs from
+  the low four bits of the frame number is a tag error and is dropped. When
+  the frame is decided, the low four bits take the vote if more words of
+  the tally carry the vote than carry the number's own tag, and a resync is
+  then counted. Words from that decision point to the end of the frame are
+  checked against the number as it then stands. Words between position 80
+  and the decision point are not checked, and neither are the words from
+  position 160 on in a frame that ends undecided.
 
 The replacement changes bits [3:0] only. The header of a frame carries the
-frame number as it stands at the header. A single bad tag therefore costs one
-stub, and a source that has slipped by a frame costs at most the first 80
-cycles of one frame.
+frame number as it stands at the header. FRAME_STATUS bit [9] is set for the
+whole of an acquire frame, so it also reads 1 while the links send fewer
+than two words a frame.
+
+The rule gives these bounds, which the testbench checks:
+
+* A single word with a bad tag costs at most that word and never changes the
+  frame number, because a replacement needs two words with the same other
+  tag.
+* When every enabled link of a source slips by the same number of frames
+  from frame F on, the words lost are at most those at positions 0 to 79 of
+  frame F. The number follows at the first decision point of frame F, or of
+  a later acquire frame, whose tally holds two words.
+* An acquire frame drops no word for its tag, whatever the tags.
+
+A link whose tag disagrees with the vote of the others is a faulty link, and
+its words are tag errors wherever they are checked.
 
 Link input
 ----------
@@ -128,8 +150,9 @@ Link input
 For each valid word of an enabled link, in order:
 
 1. The received counter of the link counts it.
-2. If no frame is in progress, or the frame is a checked frame and the tag
-   fails, the tag error counter counts it and it is dropped.
+2. If no frame is in progress, or its tag is checked and fails (section
+   Frame number and tag vote), the tag error counter counts it and it is
+   dropped.
 3. The module index selects the link's table entry. If the entry is not
    valid, the unmapped counter counts it and it is dropped.
 4. Otherwise the word is routed to the entry's sector, and, if overlap is

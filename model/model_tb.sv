@@ -282,7 +282,8 @@ module model_tb;
       check(model.read_register(12'h014) == 0 && model.read_register(12'h018) == 0,
             $sformatf("%s: no sync errors or missing pulses", name));
       check(model.read_register(12'h01C) == 1, $sformatf("%s: one resync after reset", name));
-      check(model.read_register(12'h010) == {22'h000000, 2'b01, 8'(FIRST_TAG + FRAMES)},
+      // The flush frames carry no words, so they end undecided and the last is an acquire frame
+      check(model.read_register(12'h010) == {22'h000000, 2'b11, 8'(FIRST_TAG + FRAMES)},
             $sformatf("%s: FRAME_STATUS 0x%08x at the end", name, model.read_register(12'h010)));
     end
     $display("%s: done", name);

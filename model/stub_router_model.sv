@@ -13,7 +13,10 @@ package stub_router_model_pkg;
   localparam int CAP_FLOOR = 16;
   localparam int FRAME_LENGTH = 256;
   localparam int WINDOW_LAST = 63;
-  localparam int SWITCH_POSITION = 80;
+  localparam int EXTENSION_LAST = 143;
+  localparam int FIRST_DECISION = 80;
+  localparam int SECOND_DECISION = 160;
+  localparam int DECIDE_WORDS = 2;
   localparam int CUTOFF_DELAY = 11;
   localparam int HEADER_DELAY = 12;
   localparam int REOPEN_DELAY = 20;
@@ -38,6 +41,7 @@ package stub_router_model_pkg;
     logic missing_sync;
     logic resync;
     logic window;
+    logic extension;
   } frame_state;
 
   typedef struct packed {
@@ -78,10 +82,9 @@ package stub_router_model_pkg;
     logic [7:0] frame_number;
     bit frame_acquire;
     bit sync_error_in_frame;
+    bit frame_decided;
     int votes [16];
-    int window_words;
-    int window_passed;
-    int window_failed;
+    int extended_votes [16];
     bit bank_history [NEWEST_DELAY];
 
     // Last frame end
@@ -175,8 +178,7 @@ package stub_router_model_pkg;
         return 0;
       if (frame_active != other.frame_active || position != other.position || last_position != other.last_position ||
           frame_bank != other.frame_bank || frame_number != other.frame_number || frame_acquire != other.frame_acquire ||
-          sync_error_in_frame != other.sync_error_in_frame || window_words != other.window_words ||
-          window_passed != other.window_passed || window_failed != other.window_failed)
+          sync_error_in_frame != other.sync_error_in_frame || frame_decided != other.frame_decided)
         return 0;
       if (end_pending != other.end_pending || end_cycle != other.end_cycle || end_bank != other.end_bank ||
           end_number != other.end_number || s1_frame != other.s1_frame || s2_frame != other.s2_frame)
@@ -185,7 +187,7 @@ package stub_router_model_pkg;
           frame_status != other.frame_status)
         return 0;
       foreach (votes[tag])
-        if (votes[tag] != other.votes[tag])
+        if (votes[tag] != other.votes[tag] || extended_votes[tag] != other.extended_votes[tag])
           return 0;
       foreach (bank_history[i])
         if (bank_history[i] != other.bank_history[i])
@@ -365,11 +367,11 @@ package stub_router_model_pkg;
     endfunction
 
     function void clear_window();
-      foreach (votes[tag])
+      foreach (votes[tag]) begin
         votes[tag] = 0;
-      window_words = 0;
-      window_passed = 0;
-      window_failed = 0;
+        extended_votes[tag] = 0;
+      end
+      frame_decided = 0;
     endfunction
 
     // One core_clk cycle
@@ -503,7 +505,7 @@ package stub_router_model_pkg;
         end
       end
       else if (position == last_position) begin
-        frame_acquire = sync_error_in_frame || (frame_acquire && window_words == 0);
+        frame_acquire = sync_error_in_frame || !frame_decided;
         frame_active = 1;
         position = 0;
         last_position = FRAME_LENGTH - 1;
@@ -526,17 +528,16 @@ package stub_router_model_pkg;
       if (!frame_active)
         return state;
 
-      // Take the vote at the switch position
-      if (position == SWITCH_POSITION) begin
-        if ((frame_acquire && window_words > 0) || (!frame_acquire && window_failed > window_passed)) begin
-          frame_number[3:0] = vote_result();
-          state.resync = 1;
-        end
-      end
+      // Decide the vote at the first decision point that has two words of the leading tag
+      if (!frame_decided && position == FIRST_DECISION)
+        state.resync = decide(votes);
+      if (!frame_decided && position == SECOND_DECISION)
+        state.resync = decide(extended_votes);
 
       state.active = 1;
       state.window = position <= WINDOW_LAST;
-      state.check = !frame_acquire;
+      state.extension = position <= EXTENSION_LAST;
+      state.check = !frame_acquire && (position < FIRST_DECISION || frame_decided);
       state.tag = frame_number[3:0];
       state.bank = frame_bank;
       state.number = frame_number;
@@ -552,14 +553,22 @@ package stub_router_model_pkg;
       return state;
     endfunction
 
-    function logic [3:0] vote_result();
+    // Decide from one tally, ties to the lowest tag, and tell whether the
+    // number took the vote
+    function bit decide(int tally [16]);
       int best;
       best = 0;
       for (int tag = 1; tag < 16; tag++) begin
-        if (votes[tag] > votes[best])
+        if (tally[tag] > tally[best])
           best = tag;
       end
-      return 4'(best);
+      if (tally[best] < DECIDE_WORDS)
+        return 0;
+      frame_decided = 1;
+      if (!frame_acquire && tally[best] <= tally[frame_number[3:0]])
+        return 0;
+      frame_number[3:0] = 4'(best);
+      return 1;
     endfunction
 
     // Link input, S1 to S2, and scheduler counters
@@ -581,15 +590,12 @@ package stub_router_model_pkg;
         enabled = s1_valid[link] && link_enable[link];
         if (enabled)
           link_received[link]++;
-        if (enabled && s1_frame.window) begin
+        if (enabled && s1_frame.extension) begin
           logic [3:0] tag;
           tag = s1_word[link][31:28];
-          votes[tag]++;
-          window_words++;
-          if (tag == s1_frame.tag)
-            window_passed++;
-          else
-            window_failed++;
+          extended_votes[tag]++;
+          if (s1_frame.window)
+            votes[tag]++;
         end
         s2_valid[link] = enabled;
         s2_word[link] = s1_word[link];

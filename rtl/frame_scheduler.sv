@@ -26,10 +26,12 @@ module frame_scheduler
 );
 
   // Positions within a frame
-  localparam int POSITION_WIDTH = 7;
+  localparam int POSITION_WIDTH = 8;
   localparam logic [POSITION_WIDTH-1:0] POSITION_LIMIT = '1;
   localparam logic [POSITION_WIDTH-1:0] WINDOW_LAST = POSITION_WIDTH'(VOTE_WINDOW - 1);
-  localparam logic [POSITION_WIDTH-1:0] APPLY_POSITION = POSITION_WIDTH'(VOTE_APPLY);
+  localparam logic [POSITION_WIDTH-1:0] EXTENSION_LAST = POSITION_WIDTH'(VOTE_EXTENSION - 1);
+  localparam logic [POSITION_WIDTH-1:0] FIRST_APPLY = POSITION_WIDTH'(VOTE_APPLY);
+  localparam logic [POSITION_WIDTH-1:0] SECOND_APPLY = POSITION_WIDTH'(VOTE_SECOND_APPLY);
   localparam logic [7:0] FRAME_LAST = 8'(FRAME_CYCLES - 1);
 
   // Events are decoded from the position of the following frame. It starts
@@ -40,11 +42,12 @@ module frame_scheduler
   localparam logic [POSITION_WIDTH-1:0] HEADER_POSITION = POSITION_WIDTH'(HEADER_CYCLE - EVENT_LEAD);
   localparam logic [POSITION_WIDTH-1:0] REOPEN_POSITION = POSITION_WIDTH'(REOPEN_CYCLE - EVENT_LEAD);
 
-  // Vote sizes, up to 64 cycles of 16 words per tag
+  // Vote sizes, up to 144 cycles of 16 words per tag
   localparam int TAGS = 16;
   localparam int GROUPS_OF_TAGS = 4;
   localparam int COUNT_WIDTH = 5;
-  localparam int TALLY_WIDTH = 11;
+  localparam int TALLY_WIDTH = 12;
+  localparam logic [TALLY_WIDTH-1:0] DECIDE_WORDS = TALLY_WIDTH'(2);
 
   typedef struct packed {
     logic [TALLY_WIDTH-1:0] count;
@@ -71,12 +74,18 @@ module frame_scheduler
   logic acquire;
   logic follows;
   logic misplaced_seen;
+  logic settled;
+  logic decided;
+  logic check;
   logic bank;
   logic [7:0] number;
   logic [POSITION_WIDTH-1:0] position;
   logic [7:0] remaining;
 
   // Vote result of the frame in progress
+  logic leaders_done;
+  logic next_vote_decided;
+  logic vote_decided;
   logic vote_replace;
   logic [3:0] vote_tag;
 
@@ -85,19 +94,26 @@ module frame_scheduler
   logic first_start;
   logic misplaced;
   logic missing;
+  logic apply_point;
   logic vote_apply;
 
   assign frame_end = active && (remaining == '0);
   assign first_start = !active && sync_pulse;
   assign misplaced = active && !frame_end && sync_pulse;
   assign missing = frame_end && !sync_pulse;
-  assign vote_apply = active && (position == APPLY_POSITION - 1'b1) && vote_replace;
+
+  // The second decision point counts only for a frame undecided at the first
+  assign apply_point = active && ((position == FIRST_APPLY - 1'b1) || ((position == SECOND_APPLY - 1'b1) && !decided));
+  assign vote_apply = apply_point && vote_replace;
 
   // Next frame state
   logic next_active;
   logic next_acquire;
   logic next_follows;
   logic next_misplaced_seen;
+  logic next_settled;
+  logic next_decided;
+  logic next_check;
   logic next_bank;
   logic [7:0] next_number;
   logic [POSITION_WIDTH-1:0] next_position;
@@ -108,6 +124,9 @@ module frame_scheduler
     next_acquire = acquire;
     next_follows = follows;
     next_misplaced_seen = misplaced_seen;
+    next_settled = settled;
+    next_decided = decided;
+    next_check = check;
     next_bank = bank;
     next_number = number;
     next_position = position;
@@ -116,14 +135,18 @@ module frame_scheduler
     // Start the first frame after reset
     if (first_start) begin
       next_acquire = 1'b1;
+      next_check = 1'b0;
       next_remaining = FRAME_LAST;
     end
 
     // Start a frame after the last cycle of the previous one
     if (frame_end) begin
-      next_acquire = misplaced_seen || (acquire && !vote_replace);
+      next_acquire = misplaced_seen || !settled;
       next_follows = 1'b1;
       next_misplaced_seen = 1'b0;
+      next_settled = 1'b0;
+      next_decided = 1'b0;
+      next_check = !next_acquire;
       next_bank = !bank;
       next_number = number + 8'd1;
       next_position = '0;
@@ -143,7 +166,17 @@ module frame_scheduler
       next_remaining = FRAME_LAST;
     end
 
-    // Take the vote for words at positions 80 and later
+    // Stop the tally once a decision is due
+    if (leaders_done && next_vote_decided)
+      next_settled = 1'b1;
+
+    // Check words from a decision point on only when the frame is decided
+    if (apply_point) begin
+      next_decided = vote_decided;
+      next_check = !acquire && vote_decided;
+    end
+
+    // Take the vote for words from the decision point on
     if (vote_apply)
       next_number[3:0] = vote_tag;
   end
@@ -155,6 +188,9 @@ module frame_scheduler
       acquire <= 1'b0;
       follows <= 1'b0;
       misplaced_seen <= 1'b0;
+      settled <= 1'b0;
+      decided <= 1'b0;
+      check <= 1'b0;
       bank <= 1'b0;
       number <= '0;
       position <= '0;
@@ -164,6 +200,9 @@ module frame_scheduler
       acquire <= next_acquire;
       follows <= next_follows;
       misplaced_seen <= next_misplaced_seen;
+      settled <= next_settled;
+      decided <= next_decided;
+      check <= next_check;
       bank <= next_bank;
       number <= next_number;
       position <= next_position;
@@ -173,7 +212,7 @@ module frame_scheduler
 
   // Frame state for the route stage
   assign frame_state.active = active;
-  assign frame_state.check = active && !acquire;
+  assign frame_state.check = active && check;
   assign frame_state.tag = number[3:0];
   assign frame_state.bank = bank;
 
@@ -206,16 +245,17 @@ module frame_scheduler
     .count  (resyncs)
   );
 
-  // Vote window of the pins and of the frame registers
+  // Tally span of the pins and of the frame registers. It goes past the
+  // window to position 143 until the first decision is known to be due.
   logic window_next;
   logic window;
   logic window_first;
   logic window_last;
 
-  assign window_next = next_active && (next_position <= WINDOW_LAST);
-  assign window = active && (position <= WINDOW_LAST);
+  assign window_next = next_active && ((next_position <= WINDOW_LAST) || ((next_position <= EXTENSION_LAST) && !settled));
+  assign window = active && ((position <= WINDOW_LAST) || ((position <= EXTENSION_LAST) && !settled));
   assign window_first = active && (position == '0);
-  assign window_last = active && (position == WINDOW_LAST);
+  assign window_last = window && ((position == WINDOW_LAST) || (position == EXTENSION_LAST));
 
   // Capture the link tags beside the scheduler
   logic sample_clk;
@@ -236,7 +276,6 @@ module frame_scheduler
 
   // Count the words of each tag in one cycle
   logic [TAGS-1:0][COUNT_WIDTH-1:0] next_tag_count;
-  logic [COUNT_WIDTH-1:0] next_word_count;
 
   always_comb begin
     for (int tag = 0; tag < TAGS; tag++) begin
@@ -244,14 +283,10 @@ module frame_scheduler
       for (int link = 0; link < LINKS; link++)
         next_tag_count[tag] += COUNT_WIDTH'(sample_valid[link] && (sample_tag[link] == 4'(tag)));
     end
-    next_word_count = '0;
-    for (int link = 0; link < LINKS; link++)
-      next_word_count += COUNT_WIDTH'(sample_valid[link]);
   end
 
   logic count_clk;
   logic [TAGS-1:0][COUNT_WIDTH-1:0] tag_count;
-  logic [COUNT_WIDTH-1:0] word_count;
 
   clock_gate u_count_gate (
     .clk        (core_clk),
@@ -262,7 +297,6 @@ module frame_scheduler
 
   always_ff @(posedge count_clk) begin
     tag_count <= next_tag_count;
-    word_count <= next_word_count;
   end
 
   // Pipeline flags of the vote
@@ -270,7 +304,6 @@ module frame_scheduler
   logic count_first;
   logic count_last;
   logic tally_done;
-  logic leaders_done;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -288,10 +321,9 @@ module frame_scheduler
     end
   end
 
-  // Accumulate the window histogram
+  // Accumulate the histogram of the tally span
   logic tally_clk;
   logic [TAGS-1:0][TALLY_WIDTH-1:0] tally;
-  logic [TALLY_WIDTH-1:0] tally_words;
 
   clock_gate u_tally_gate (
     .clk        (core_clk),
@@ -307,10 +339,6 @@ module frame_scheduler
       else
         tally[tag] <= tally[tag] + TALLY_WIDTH'(tag_count[tag]);
     end
-    if (count_first)
-      tally_words <= TALLY_WIDTH'(word_count);
-    else
-      tally_words <= tally_words + TALLY_WIDTH'(word_count);
   end
 
   // Pick the leading tag of each group of four
@@ -345,20 +373,21 @@ module frame_scheduler
   // Decide the vote
   candidate_t lower_leader;
   candidate_t upper_leader;
-  logic [3:0] winner;
+  candidate_t winner;
   logic next_replace;
 
   assign lower_leader = larger(leader[0], leader[1]);
   assign upper_leader = larger(leader[2], leader[3]);
-  assign winner = (upper_leader.count > lower_leader.count) ? upper_leader.tag : lower_leader.tag;
+  assign winner = larger(lower_leader, upper_leader);
+  assign next_vote_decided = (winner.count >= DECIDE_WORDS);
 
-  // An acquire frame takes any vote. A checked frame takes it when more
-  // window words failed the tag check than passed it.
+  // An acquire frame takes a decided vote. A checked frame takes it when
+  // more words carry it than carry the frame's own tag.
   always_comb begin
     if (acquire)
-      next_replace = (tally_words != '0);
+      next_replace = next_vote_decided;
     else
-      next_replace = ({1'b0, tally_words} > {passed_words, 1'b0});
+      next_replace = next_vote_decided && (winner.count > passed_words);
   end
 
   logic decision_clk;
@@ -372,11 +401,13 @@ module frame_scheduler
 
   always_ff @(posedge decision_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      vote_decided <= 1'b0;
       vote_replace <= 1'b0;
       vote_tag <= '0;
     end else begin
+      vote_decided <= next_vote_decided;
       vote_replace <= next_replace;
-      vote_tag <= winner;
+      vote_tag <= winner.tag;
     end
   end
 

@@ -19,6 +19,8 @@ package stub_router_pkg;
   localparam int FRAME_CYCLES = 256;
   localparam int VOTE_WINDOW = 64;
   localparam int VOTE_APPLY = 80;
+  localparam int VOTE_EXTENSION = 144;
+  localparam int VOTE_SECOND_APPLY = 160;
 
   // Link table entry
   typedef struct packed {
