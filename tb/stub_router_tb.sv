@@ -12,6 +12,7 @@ module stub_router_tb;
   localparam int MODULES = 16;
   localparam int HEADER_LATENCY = 13;
   localparam int VOTE_APPLY = 80;
+  localparam int VOTE_SECOND_APPLY = 160;
   localparam int BANK_CAP = 240;
   localparam int CAP_MIN = 16;
   localparam int COMPARE_FROM = 4;
@@ -199,6 +200,13 @@ module stub_router_tb;
   bit restart_after_reset = 1'b0;
   bit all_links_after_reset = 1'b0;
 
+  // Scripted traffic: by source position, the links that send, the value
+  // added to the source's tag, and whether the word is expected to be lost
+  bit script_on = 1'b0;
+  logic [15:0] script_links [256];
+  logic [3:0] script_step [256];
+  bit script_lost [256];
+
   // Frame source
   bit source_running = 1'b0;
   int source_position = -1;
@@ -291,6 +299,9 @@ module stub_router_tb;
   int header_count_of [int];
   bit header_flag_of [int];
   int min_position_of [int];
+  logic [7:0] header_number_of [int];
+  logic [3:0] source_tag_of [int];
+  int lost_of [int];
 
   // Counters read at the end of the run
   logic [31:0] link_counter [LINKS][4];
@@ -327,6 +338,7 @@ module stub_router_tb;
   int restored_frame = -1;
   int jump_frame = -1;
   int lone_frame = -1;
+  int vote_case_errors = 0;
   int sweep_frame = -1;
   bit expect_no_tag_errors = 1'b1;
   bit expect_complete_delivery = 1'b0;
@@ -657,6 +669,7 @@ module stub_router_tb;
     logic [3:0] tag;
     logic [31:0] word;
     logic [31:0] draw;
+    logic [7:0] lost_mask;
 
     cycle++;
 
@@ -688,6 +701,7 @@ module stub_router_tb;
         if (random_modules) module_index = module_list[l][int'(draw[23:16]) % module_count[l]];
         else module_index = module_list[l][(cycle + l) % module_count[l]];
       end
+      if (script_on) send = source_position >= 0 && script_links[source_position][l];
       if (!traffic_on || quiet_links[l] || !in_traffic_window()) send = 1'b0;
       if (cycle == all_links_cycle) send = 1'b1;
       chosen_module[l] = module_index;
@@ -696,6 +710,15 @@ module stub_router_tb;
         if (core_live && in_frame && (bad_tag_next[l] || int'(draw[31:18]) < bad_tag_rate)) begin
           tag = tag ^ 4'h9;
           bad_tag_next[l] = 1'b0;
+        end
+        if (script_on && source_position >= 0) begin
+          tag = tag + script_step[source_position];
+          lost_mask = sector_mask(table_mirror[l][module_index]);
+          if (core_live && in_frame && script_lost[source_position]) begin
+            for (int s = 0; s < SECTORS; s++) begin
+              if (lost_mask[s]) lost_of[int'(frame_id) * SECTORS + s] += 1;
+            end
+          end
         end
         word = {tag, module_index, in_frame ? frame_id : 8'h00, in_frame ? 9'(frame_position) : 9'd0, 7'(cycle)};
         pin_links.push_back(l);
@@ -708,6 +731,7 @@ module stub_router_tb;
     end
     link_data = data;
     link_valid = valid;
+    if (core_live && in_frame && source_position >= 0) source_tag_of[int'(frame_id)] = source_number[3:0];
   endfunction
 
   always @(negedge core_clk) drive_cycle();
@@ -742,6 +766,7 @@ module stub_router_tb;
     key = int'(expected.frame) * SECTORS + sector;
     header_count_of[key] = int'(word[7:0]);
     header_flag_of[key] = word[23];
+    header_number_of[key] = word[31:24];
     frame_total[int'(expected.frame)] += int'(word[7:0]);
     frame_headers[int'(expected.frame)] += 1;
   endfunction
@@ -2166,8 +2191,130 @@ module stub_router_tb;
   endtask
 
   // Tag check after a core reset, and a source whose tags jump
+  // Scripted patterns of the vote cases
+  function automatic void script_clear();
+    for (int p = 0; p < 256; p++) begin
+      script_links[p] = '0;
+      script_step[p] = '0;
+      script_lost[p] = 1'b0;
+    end
+  endfunction
+
+  function automatic void script_word(input int position, input int link, input int step = 0, input bit lost = 1'b0);
+    script_links[position][link] = 1'b1;
+    script_step[position] = 4'(step);
+    script_lost[position] = lost;
+  endfunction
+
+  // Sparse frame: words at positions 5, 20 and 40, then one every 8 cycles from 64 to 232
+  function automatic void script_sparse(input bit window_words = 1'b1);
+    script_clear();
+    if (window_words) begin
+      script_word(5, 1);
+      script_word(20, 2);
+      script_word(40, 3);
+    end
+    for (int p = 64; p <= 232; p += 8) script_word(p, 1 + (p / 8) % 7);
+  endfunction
+
+  // Late frame: one word every 4 cycles from 80 to 239, none in the window
+  function automatic void script_late();
+    script_clear();
+    for (int p = 80; p <= 239; p += 4) script_word(p, (p / 4) % 8);
+  endfunction
+
+  // Mark the words before the first decision point as lost
+  function automatic void script_lose_early();
+    for (int p = 0; p < VOTE_APPLY; p++) begin
+      if (script_links[p] != '0) script_lost[p] = 1'b1;
+    end
+  endfunction
+
+  // Sum of the tag error counters, and RESYNCS
+  task automatic read_vote_counters(output int tag_errors, output int resyncs);
+    logic [31:0] data;
+    tag_errors = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      check_core_read(link_counter_address(l, TAG_ERRORS), data);
+      tag_errors += int'(data);
+    end
+    check_core_read(RESYNCS_ADDRESS, data);
+    resyncs = int'(data);
+  endtask
+
+  // Every sector of each frame delivers the words offered to it less those
+  // expected lost, under a header that carries the source's tag
+  function automatic void check_vote_frames(input string name, input int first, input int count);
+    int key;
+    int expected;
+    int total;
+    for (int f = first; f < first + count; f++) begin
+      total = 0;
+      for (int s = 0; s < SECTORS; s++) begin
+        key = (f % 256) * SECTORS + s;
+        expected = (offered.exists(key) ? offered[key] : 0) - (lost_of.exists(key) ? lost_of[key] : 0);
+        total += header_count(f, s);
+        if (header_count(f, s) != expected)
+          fail($sformatf("%s: frame %0d sector %0d delivered %0d stubs, expected %0d", name, f % 256, s, header_count(f, s),
+                         expected));
+        if (!header_number_of.exists(key) || header_number_of[key][3:0] != source_tag_of[f % 256])
+          fail($sformatf("%s: frame %0d sector %0d header number 0x%02h, source tag %0d", name, f % 256, s,
+                         header_number_of.exists(key) ? header_number_of[key] : 8'hxx, source_tag_of[f % 256]));
+      end
+      announce($sformatf("%s: frame %0d delivered %0d stubs under source tag %0d", name, f % 256, total,
+                         source_tag_of[f % 256]));
+    end
+  endfunction
+
+  // Compare the counter changes of one case with the rule's numbers
+  function automatic void check_vote_counts(input string name, input int tag_errors, input int tag_errors_limit,
+                                            input bit exact, input int resyncs, input int resyncs_expected);
+    announce($sformatf("%s: %0d tag errors, %0d resyncs", name, tag_errors, resyncs));
+    if ((exact && tag_errors != tag_errors_limit) || tag_errors > tag_errors_limit)
+      fail($sformatf("%s: %0d tag errors, expected %s%0d", name, tag_errors, exact ? "" : "at most ", tag_errors_limit));
+    if (resyncs != resyncs_expected)
+      fail($sformatf("%s: %0d resyncs, expected %0d", name, resyncs, resyncs_expected));
+  endfunction
+
+  // Core reset under sparse traffic, then a lone word with a corrupted tag
+  // at the given position of the acquire frame, nothing else in the window
+  // and a correct word every 8 cycles from position 64
+  task automatic lone_word_after_reset(input int reset_cycles, input int position, input int step);
+    string name;
+    int acquire_frame;
+    int tag_errors;
+    int resyncs;
+    name = $sformatf("reset for %0d cycles, lone tag +%0d at %0d", reset_cycles, step, position);
+    script_sparse();
+    script_on = 1'b1;
+    wait_source_frame_start();
+    wait_source_position(100);
+    announce(name);
+    core_reset_hold = 1'b1;
+    wait_cycles(reset_cycles);
+    script_sparse(1'b0);
+    script_word(position, 3, step);
+    restart_after_reset = 1'b1;
+    core_reset_hold = 1'b0;
+    wait_cycles(4);
+    restart_after_reset = 1'b0;
+    acquire_frame = int'(release_frame);
+    wait_source_frame_start();
+    script_sparse();
+    repeat (2) wait_source_frame_start();
+    read_vote_counters(tag_errors, resyncs);
+    check_vote_counts(name, tag_errors, 1, 1'b0, resyncs, 1);
+    check_vote_frames(name, acquire_frame, 2);
+  endtask
+
   task automatic run_tags();
     logic [31:0] data;
+    int steps [3] = '{1, 8, 15};
+    int first;
+    int tag_errors;
+    int resyncs;
+    int tag_errors_after;
+    int resyncs_after;
     announce("writing link tables");
     expect_no_tag_errors = 1'b0;
     spread_tables(0, 7);
@@ -2176,6 +2323,14 @@ module stub_router_tb;
     wait_source_frame_start();
     traffic_on = 1'b1;
     repeat (2) wait_source_frame_start();
+
+    // A lone corrupted tag in the acquire frame's window costs at most one stub
+    set_rates(0, 7, 0);
+    lone_word_after_reset(6, 0, 1);
+    lone_word_after_reset(16, 20, 15);
+    script_on = 1'b0;
+    set_rates(0, 7, 50);
+    wait_source_frame_start();
     wait_source_position(120);
 
     // Core reset, then one bad tag in each of the first two frames
@@ -2215,6 +2370,71 @@ module stub_router_tb;
     wait_cycles(1);
     lone_frame = int'(frame_id);
     repeat (2) wait_source_frame_start();
+
+    // Sparse frames for the cases of the vote's two decision points
+    announce("sparse frames: words at positions 5, 20 and 40, then one every 8 cycles");
+    quiet_links = 16'h0000;
+    set_rates(0, 7, 0);
+    script_sparse();
+    script_on = 1'b1;
+    repeat (2) wait_source_frame_start();
+    read_vote_counters(tag_errors, resyncs);
+
+    // One bad tag alone in a quiet window costs that word only
+    foreach (steps[i]) begin
+      wait_source_frame_start();
+      script_sparse(1'b0);
+      script_word(10, 0, steps[i], 1'b1);
+      wait_cycles(1);
+      first = int'(frame_id);
+      announce($sformatf("frame %0d: lone window word with tag +%0d", first, steps[i]));
+      wait_source_frame_start();
+      script_sparse();
+      wait_source_position(200);
+      check_vote_frames($sformatf("lone bad tag +%0d", steps[i]), first, 1);
+    end
+    wait_source_frame_start();
+    read_vote_counters(tag_errors_after, resyncs_after);
+    check_vote_counts("three lone bad tags", tag_errors_after - tag_errors, 3, 1'b1, resyncs_after - resyncs, 0);
+    vote_case_errors += 3;
+
+    // Source one frame ahead with no word in the window: nothing is lost
+    wait_source_frame_start();
+    announce("source tags one frame ahead, words at positions 80 to 239 only");
+    source_number = source_number + 8'd1;
+    script_late();
+    wait_cycles(1);
+    first = int'(frame_id);
+    repeat (3) wait_source_frame_start();
+    read_vote_counters(tag_errors, resyncs);
+    check_vote_counts("slip with quiet windows", tag_errors - tag_errors_after, 0, 1'b1, resyncs - resyncs_after, 1);
+    check_vote_frames("slip with quiet windows", first, 3);
+
+    // Slips with words in the window lose the words before position 80 only
+    wait_source_frame_start();
+    announce("source tags one frame ahead, sparse frames");
+    source_number = source_number + 8'd1;
+    script_sparse();
+    script_lose_early();
+    wait_cycles(1);
+    first = int'(frame_id);
+    wait_source_frame_start();
+    script_sparse();
+    wait_source_frame_start();
+    announce("source tags one frame ahead, one word in the window");
+    source_number = source_number + 8'd1;
+    script_sparse(1'b0);
+    script_word(30, 2);
+    script_lose_early();
+    wait_source_frame_start();
+    script_sparse();
+    repeat (2) wait_source_frame_start();
+    read_vote_counters(tag_errors_after, resyncs_after);
+    check_vote_counts("two slips with words in the window", tag_errors_after - tag_errors, 8, 1'b1,
+                      resyncs_after - resyncs, 2);
+    check_vote_frames("two slips with words in the window", first, 4);
+    vote_case_errors += 8;
+    script_on = 1'b0;
   endtask
 
   task automatic check_tags();
@@ -2231,9 +2451,9 @@ module stub_router_tb;
     if (total_of(lone_frame + 1) == 0) fail("frame after the vote of link 1 alone delivered no stub");
     total = 0;
     for (int l = 0; l < LINKS; l++) total += longint'(link_counter[l][TAG_ERRORS]);
-    if (total != longint'(1 + early_words[jump_frame] + early_words[lone_frame]))
-      fail($sformatf("%0d tag errors, expected 1 plus the %0d and %0d words before position %0d of the two jump frames",
-                     total, early_words[jump_frame], early_words[lone_frame], VOTE_APPLY));
+    if (total != longint'(1 + early_words[jump_frame] + early_words[lone_frame] + vote_case_errors))
+      fail($sformatf("%0d tag errors, expected 1 plus the %0d and %0d words before position %0d of the two jump frames and %0d of the sparse cases",
+                     total, early_words[jump_frame], early_words[lone_frame], VOTE_APPLY, vote_case_errors));
   endtask
 
   // Configuration writes with traffic through their windows. In each frame
