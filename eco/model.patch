@@ -7,8 +7,8 @@
 +  localparam int LEVEL_STEP = 32;
    localparam int FRAME_LENGTH = 256;
    localparam int WINDOW_LAST = 63;
-   localparam int SWITCH_POSITION = 80;
-@@ -64,6 +65,7 @@
+   localparam int EXTENSION_LAST = 143;
+@@ -68,6 +69,7 @@
      logic [15:0] link_enable;
      logic [7:0] cap;
      logic [7:0] cap_before;
@@ -16,7 +16,7 @@
  
      // Reset pin history
      bit pin_previous;
-@@ -168,7 +170,8 @@
+@@ -171,7 +173,8 @@
      // Compare element by element, because a whole-array compare is unrolled
      // by the simulator's compiler
      function bit same_state(stub_router_model other);
@@ -26,7 +26,7 @@
          return 0;
        if (pin_previous != other.pin_previous || pin_before_previous != other.pin_before_previous ||
            cycle != other.cycle)
-@@ -258,11 +261,16 @@
+@@ -260,11 +263,16 @@
          cap = value;
      endfunction
  
@@ -43,7 +43,7 @@
      endfunction
  
      // Apply an accepted AXI write of a configuration register
-@@ -278,6 +286,8 @@
+@@ -280,6 +288,8 @@
        else if (word_address == 12'h008) begin
          if (strobe[0])
            set_cap(data[7:0]);
@@ -52,7 +52,7 @@
        end
        else if (word_address >= 12'h400 && word_address < 12'h800) begin
          if (strobe[0])
-@@ -712,6 +722,7 @@
+@@ -718,6 +728,7 @@
        for (int s = 0; s < SECTORS; s++) begin
          bit closed [BANKS];
          bit full [BANKS];
@@ -60,7 +60,7 @@
          int returned [GROUPS];
          int grant;
          int fallback;
-@@ -719,6 +730,7 @@
+@@ -725,6 +736,7 @@
          for (int b = 0; b < BANKS; b++) begin
            closed[b] = cut[s][b] || written[s][b] >= int'(cap_before);
            full[b] = written[s][b] >= int'(cap_before);
@@ -68,7 +68,7 @@
          end
          foreach (returned[g])
            returned[g] = 0;
-@@ -750,13 +762,18 @@
+@@ -756,13 +768,18 @@
          if (grant < 0)
            grant = fallback;
  
@@ -90,7 +90,7 @@
            returned[grant]++;
            last_grant[s] = grant;
          end
-@@ -878,7 +895,7 @@
+@@ -884,7 +901,7 @@
        case (word_address)
          12'h000: return 32'h53520001;
          12'h004: return {16'h0000, link_enable};
