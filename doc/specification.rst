@@ -141,8 +141,10 @@ The rule gives these bounds, which the testbench checks:
   a later acquire frame, whose tally holds two words.
 * An acquire frame drops no word for its tag, whatever the tags.
 
-A link whose tag disagrees with the vote of the others is a faulty link, and
-its words are tag errors wherever they are checked.
+A link whose tag disagrees with the vote is taken as faulty, and its words
+are tag errors wherever they are checked. A faulty link that carries more
+words of a tally than the links that agree with the source wins the vote,
+and the words of those links are then the tag errors.
 
 Link input
 ----------
