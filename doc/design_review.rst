@@ -75,9 +75,10 @@ given ``depth``.
        the frame number restarts while the links carry the old sequence.
        Every later stub fails the tag check and every header has a count of
        0, for good.
-     - The first frame after a reset or a sync error is an acquire frame. Its
-       frame number takes the tag vote of its window, a resync is counted,
-       and checking starts with the next frame.
+     - The first frame after a reset or a sync error is an acquire frame. It
+       checks no tag, its frame number takes the tag vote once two words
+       carry it, a resync is counted, and checking starts with the next
+       frame.
      - ``test=core_reset`` (stubs accepted again after the reset),
        ``test=sync``
    * - R6
