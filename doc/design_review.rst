@@ -75,9 +75,10 @@ given ``depth``.
        the frame number restarts while the links carry the old sequence.
        Every later stub fails the tag check and every header has a count of
        0, for good.
-     - The first frame after a reset or a sync error is an acquire frame. Its
-       frame number takes the tag vote of its window, a resync is counted,
-       and checking starts with the next frame.
+     - The first frame after a reset or a sync error is an acquire frame. It
+       checks no tag, its frame number takes the tag vote once two words
+       carry it, a resync is counted, and checking starts with the next
+       frame.
      - ``test=core_reset`` (stubs accepted again after the reset),
        ``test=sync``
    * - R6
@@ -134,11 +135,13 @@ given ``depth``.
        valid words. If that first word carries a bad tag, the number is wrong,
        every later word fails the tag check, and nothing starts another
        resync. The router drops every stub for good.
-     - Every frame votes over the valid words at positions 0 to 63. An acquire
-       frame takes the vote. A checked frame takes it too when more window
-       words fail the check than pass it, and it checks words from position
-       80 on against the new value. One bad tag costs one stub, and a source
-       that has slipped costs at most 80 cycles of one frame.
+     - Every frame votes at position 80 over positions 0 to 63 and, when
+       that vote has fewer than two words, at position 160 over positions 0
+       to 143. An acquire frame checks no tag and takes a vote of two words
+       or more. A checked frame takes a vote that beats its own tag, and
+       leaves unchecked the words that it has not yet decided on after
+       position 80. One bad tag costs at most one stub, and a slipped source
+       at most positions 0 to 79 of one frame.
      - ``test=tags``, ``test=core_reset``
    * - R11
      - serious

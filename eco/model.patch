@@ -1,104 +1,3 @@
---- a/model/stub_router_model.sv
-+++ b/model/stub_router_model.sv
-@@ -11,6 +11,7 @@
-   localparam int START_CREDITS = 8;
-   localparam int CAP_LIMIT = 240;
-   localparam int CAP_FLOOR = 16;
-+  localparam int LEVEL_STEP = 32;
-   localparam int FRAME_LENGTH = 256;
-   localparam int WINDOW_LAST = 63;
-   localparam int SWITCH_POSITION = 80;
-@@ -64,6 +65,7 @@
-     logic [15:0] link_enable;
-     logic [7:0] cap;
-     logic [7:0] cap_before;
-+    logic [2:0] threshold;
- 
-     // Reset pin history
-     bit pin_previous;
-@@ -168,7 +170,8 @@
-     // Compare element by element, because a whole-array compare is unrolled
-     // by the simulator's compiler
-     function bit same_state(stub_router_model other);
--      if (link_enable != other.link_enable || cap != other.cap || cap_before != other.cap_before)
-+      if (link_enable != other.link_enable || cap != other.cap || cap_before != other.cap_before ||
-+          threshold != other.threshold)
-         return 0;
-       if (pin_previous != other.pin_previous || pin_before_previous != other.pin_before_previous ||
-           cycle != other.cycle)
-@@ -258,11 +261,16 @@
-         cap = value;
-     endfunction
- 
-+    function void set_threshold(logic [2:0] value);
-+      threshold = value;
-+    endfunction
-+
-     function void cfg_reset();
-       foreach (link_table[link, module_index])
-         link_table[link][module_index] = 8'h00;
-       link_enable = 16'hFFFF;
-       cap = 8'(CAP_LIMIT);
-+      threshold = 3'd0;
-     endfunction
- 
-     // Apply an accepted AXI write of a configuration register
-@@ -278,6 +286,8 @@
-       else if (word_address == 12'h008) begin
-         if (strobe[0])
-           set_cap(data[7:0]);
-+        if (strobe[1])
-+          threshold = data[10:8];
-       end
-       else if (word_address >= 12'h400 && word_address < 12'h800) begin
-         if (strobe[0])
-@@ -712,6 +722,7 @@
-       for (int s = 0; s < SECTORS; s++) begin
-         bit closed [BANKS];
-         bit full [BANKS];
-+        bit restricted [BANKS];
-         int returned [GROUPS];
-         int grant;
-         int fallback;
-@@ -719,6 +730,7 @@
-         for (int b = 0; b < BANKS; b++) begin
-           closed[b] = cut[s][b] || written[s][b] >= int'(cap_before);
-           full[b] = written[s][b] >= int'(cap_before);
-+          restricted[b] = threshold != 3'd0 && written[s][b] >= LEVEL_STEP * int'(threshold) && !closed[b];
-         end
-         foreach (returned[g])
-           returned[g] = 0;
-@@ -750,13 +762,18 @@
-         if (grant < 0)
-           grant = fallback;
- 
--        // Write the granted stub to its bank
-+        // Write the granted stub, or remove it from a restricted bank
-         if (grant >= 0) begin
-           stub_entry entry;
-           entry = merge_pop(s, grant);
-           bank_memory[s][entry.bank][written[s][entry.bank]] = {entry.link, entry.bits};
--          written[s][entry.bank]++;
--          sector_written[s]++;
-+          if (restricted[entry.bank] && entry.layer > 3'd1) begin
-+            sector_full_drops[s]++;
-+          end
-+          else begin
-+            written[s][entry.bank]++;
-+            sector_written[s]++;
-+          end
-           returned[grant]++;
-           last_grant[s] = grant;
-         end
-@@ -878,7 +895,7 @@
-       case (word_address)
-         12'h000: return 32'h53520001;
-         12'h004: return {16'h0000, link_enable};
--        12'h008: return {24'h000000, cap};
-+        12'h008: return {21'h000000, threshold, cap};
-         12'h00C: return {31'h00000000, core_in_reset()};
-         12'h010: return frame_status;
-         12'h014: return sync_errors;
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -23,9 +23,12 @@
@@ -145,3 +44,104 @@
  The design may take a write at any ``core_clk`` edge from the one that
  completes the AXI handshake to the fourth edge after ``axi_bvalid`` rises,
  and a word that meets the change in between may see the old or the new
+--- a/model/stub_router_model.sv
++++ b/model/stub_router_model.sv
+@@ -11,6 +11,7 @@
+   localparam int START_CREDITS = 8;
+   localparam int CAP_LIMIT = 240;
+   localparam int CAP_FLOOR = 16;
++  localparam int LEVEL_STEP = 32;
+   localparam int FRAME_LENGTH = 256;
+   localparam int WINDOW_LAST = 63;
+   localparam int EXTENSION_LAST = 143;
+@@ -68,6 +69,7 @@
+     logic [15:0] link_enable;
+     logic [7:0] cap;
+     logic [7:0] cap_before;
++    logic [2:0] threshold;
+ 
+     // Reset pin history
+     bit pin_previous;
+@@ -171,7 +173,8 @@
+     // Compare element by element, because a whole-array compare is unrolled
+     // by the simulator's compiler
+     function bit same_state(stub_router_model other);
+-      if (link_enable != other.link_enable || cap != other.cap || cap_before != other.cap_before)
++      if (link_enable != other.link_enable || cap != other.cap || cap_before != other.cap_before ||
++          threshold != other.threshold)
+         return 0;
+       if (pin_previous != other.pin_previous || pin_before_previous != other.pin_before_previous ||
+           cycle != other.cycle)
+@@ -260,11 +263,16 @@
+         cap = value;
+     endfunction
+ 
++    function void set_threshold(logic [2:0] value);
++      threshold = value;
++    endfunction
++
+     function void cfg_reset();
+       foreach (link_table[link, module_index])
+         link_table[link][module_index] = 8'h00;
+       link_enable = 16'hFFFF;
+       cap = 8'(CAP_LIMIT);
++      threshold = 3'd0;
+     endfunction
+ 
+     // Apply an accepted AXI write of a configuration register
+@@ -280,6 +288,8 @@
+       else if (word_address == 12'h008) begin
+         if (strobe[0])
+           set_cap(data[7:0]);
++        if (strobe[1])
++          threshold = data[10:8];
+       end
+       else if (word_address >= 12'h400 && word_address < 12'h800) begin
+         if (strobe[0])
+@@ -718,6 +728,7 @@
+       for (int s = 0; s < SECTORS; s++) begin
+         bit closed [BANKS];
+         bit full [BANKS];
++        bit restricted [BANKS];
+         int returned [GROUPS];
+         int grant;
+         int fallback;
+@@ -725,6 +736,7 @@
+         for (int b = 0; b < BANKS; b++) begin
+           closed[b] = cut[s][b] || written[s][b] >= int'(cap_before);
+           full[b] = written[s][b] >= int'(cap_before);
++          restricted[b] = threshold != 3'd0 && written[s][b] >= LEVEL_STEP * int'(threshold) && !closed[b];
+         end
+         foreach (returned[g])
+           returned[g] = 0;
+@@ -756,13 +768,18 @@
+         if (grant < 0)
+           grant = fallback;
+ 
+-        // Write the granted stub to its bank
++        // Write the granted stub, or remove it from a restricted bank
+         if (grant >= 0) begin
+           stub_entry entry;
+           entry = merge_pop(s, grant);
+           bank_memory[s][entry.bank][written[s][entry.bank]] = {entry.link, entry.bits};
+-          written[s][entry.bank]++;
+-          sector_written[s]++;
++          if (restricted[entry.bank] && entry.layer > 3'd1) begin
++            sector_full_drops[s]++;
++          end
++          else begin
++            written[s][entry.bank]++;
++            sector_written[s]++;
++          end
+           returned[grant]++;
+           last_grant[s] = grant;
+         end
+@@ -884,7 +901,7 @@
+       case (word_address)
+         12'h000: return 32'h53520001;
+         12'h004: return {16'h0000, link_enable};
+-        12'h008: return {24'h000000, cap};
++        12'h008: return {21'h000000, threshold, cap};
+         12'h00C: return {31'h00000000, core_in_reset()};
+         12'h010: return frame_status;
+         12'h014: return sync_errors;
