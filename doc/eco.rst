@@ -130,8 +130,9 @@ removed by the rule, and stubs already written are never removed.
 
 written[b] counts only the stubs that follow the header, so the header count
 is right as in the base revision. A frame in which the rule removed a stub
-has accepted[b] greater than written[b], so its header carries the
-truncation flag and the sector's truncated frame counter counts it.
+has accepted[b] greater than written[b], however many stubs it removed, so
+its header carries the truncation flag and the sector's truncated frame
+counter counts it.
 
 The accounting of the base revision still holds: each routed copy is
 written to its bank or counted exactly once, as a switch drop, a bank-full

@@ -87,7 +87,7 @@
    // Bank write in the grant cycle
    output logic write_valid,
    output logic write_bank,
-@@ -93,6 +96,8 @@
+@@ -94,6 +97,8 @@
    logic [1:0][ACCEPTED_WIDTH-1:0] accepted;
    logic [1:0] dropped;
  
@@ -96,7 +96,7 @@
    logic [1:0] cutoff_now;
    logic [1:0] reopen_now;
    logic [1:0] grant_to_bank;
-@@ -108,6 +113,7 @@
+@@ -109,6 +114,7 @@
        cutoff_now[b] = frame_event.cutoff && (frame_event.bank == 1'(b));
        reopen_now[b] = frame_event.reopen && (frame_event.bank == 1'(b));
        grant_to_bank[b] = write_valid && (write_bank == 1'(b));
@@ -104,7 +104,7 @@
      end
    end
  
-@@ -117,7 +123,7 @@
+@@ -118,7 +124,7 @@
    logic [GROUPS-1:0] head_valid;
    logic [GROUPS-1:0] head_bank;
    entry_t [GROUPS-1:0] head_entry;
@@ -113,7 +113,7 @@
    // Per queue, for the occupancy and the drop counters
    logic [GROUPS-1:0] queue_write_accept;
    logic [GROUPS-1:0] queue_write_discard;
-@@ -256,6 +262,11 @@
+@@ -257,6 +263,11 @@
    logic [GROUPS-1:0] older_candidate;
    logic [GROUPS-1:0] round_robin_start;
    logic any_older;
@@ -125,7 +125,7 @@
  
    always_comb begin
      for (int g = 0; g < GROUPS; g++) begin
-@@ -271,6 +282,20 @@
+@@ -272,6 +283,20 @@
    // A candidate that is not of the older bank is of the newest bank
    assign write_valid = |candidate;
    assign write_bank = frame_event.newest_bank ^ any_older;
@@ -146,7 +146,7 @@
    assign write_address = written[write_bank];
  
    always_comb begin
-@@ -305,7 +330,7 @@
+@@ -306,7 +331,7 @@
            full[b] <= (cap == '0);
            cut[b] <= 1'b0;
          end else begin
@@ -155,7 +155,7 @@
              written[b] <= written[b] + 8'd1;
              full[b] <= ({1'b0, written[b]} + 9'd1) >= {1'b0, cap};
            end else begin
-@@ -420,6 +445,7 @@
+@@ -426,6 +451,7 @@
    // groups' discard counts of the cycle.
  
    logic [DROP_STEP_WIDTH-1:0] full_drop_sum;
@@ -163,7 +163,7 @@
    logic [DROP_STEP_WIDTH-1:0] cutoff_drop_sum;
  
    always_comb begin
-@@ -443,6 +469,9 @@
+@@ -449,6 +475,9 @@
      end
    end
  
@@ -173,7 +173,7 @@
    logic written_step;
    logic truncated_step;
    logic [DROP_STEP_WIDTH-1:0] full_drop_step;
-@@ -455,9 +484,9 @@
+@@ -461,9 +490,9 @@
        full_drop_step <= '0;
        cutoff_drop_step <= '0;
      end else begin

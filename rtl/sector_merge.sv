@@ -42,9 +42,10 @@ module sector_merge
   localparam int DROP_STEP_WIDTH = 7;
   // Accepted numbers of one bank in a cycle: 4 groups of up to 4
   localparam int ACCEPTED_REPORT_WIDTH = 5;
-  // accepted[b] passes 255 when far more stubs arrive than the bank keeps:
-  // at most cap, plus the stubs in the group queues, the transport and the
-  // merge queues when the bank closes, plus two cycles of group writes
+  // accepted[b] counts exactly to 255, and its top bit stays set once the
+  // count passes 255. A plain count would wrap, because a frame has no length
+  // limit, and the header's compare needs no more since written[b] never
+  // passes the cap.
   localparam int ACCEPTED_WIDTH = 9;
 
   // Ones in the eight entries of a queue plus one more bit, added as a tree
@@ -354,6 +355,10 @@ module sector_merge
   for (genvar b = 0; b < 2; b++) begin : g_accepted
     logic accepted_clk;
     logic [ACCEPTED_WIDTH-1:0] bank_accepted;
+    logic [ACCEPTED_WIDTH-1:0] accepted_sum;
+
+    // Add the report to the low bits, and keep the top bit once set
+    assign accepted_sum = {1'b0, bank_accepted[ACCEPTED_WIDTH-2:0]} + ACCEPTED_WIDTH'(accepted_report[b]);
 
     clock_gate u_gate (
       .clk        (core_clk),
@@ -368,7 +373,8 @@ module sector_merge
       else if (reopen_now[b])
         bank_accepted <= '0;
       else
-        bank_accepted <= bank_accepted + ACCEPTED_WIDTH'(accepted_report[b]);
+        bank_accepted <= {bank_accepted[ACCEPTED_WIDTH-1] | accepted_sum[ACCEPTED_WIDTH-1],
+                          accepted_sum[ACCEPTED_WIDTH-2:0]};
     end
 
     assign accepted[b] = bank_accepted;
