@@ -629,7 +629,7 @@ module stub_router_tb;
     if (!in_frame) return;
 
     if (frame_position < VOTE_APPLY) early_words[int'(frame_id)] += 1;
-    key = {11'd0, word[23:16], word[15:7], 4'(link)};
+    key = {9'd0, word[23:16], word[15:5], 4'(link)};
     sent = '0;
     foreach (masks[k]) sent.masks[k] = masks[k];
     sent.option_count = 3'(masks.size());
@@ -697,7 +697,8 @@ module stub_router_tb;
           tag = tag ^ 4'h9;
           bad_tag_next[l] = 1'b0;
         end
-        word = {tag, module_index, in_frame ? frame_id : 8'h00, in_frame ? 9'(frame_position) : 9'd0, 7'(cycle)};
+        // Carry the frame and position, which a lengthened frame takes past 511
+        word = {tag, module_index, in_frame ? frame_id : 8'h00, in_frame ? 11'(frame_position) : 11'd0, 5'(cycle)};
         pin_links.push_back(l);
         pin_words.push_back(word);
       end else begin
@@ -763,8 +764,8 @@ module stub_router_tb;
     delivered[sector]++;
     link = int'(word[31:28]);
     delivered_from[sector][link]++;
-    position = int'(word[15:7]);
-    key = {11'd0, word[23:16], word[15:7], word[31:28]};
+    position = int'(word[15:5]);
+    key = {9'd0, word[23:16], word[15:5], word[31:28]};
     if (!sent_words.exists(key)) begin
       fail($sformatf("sector %0d stub 0x%08h matches no routed word of link %0d", sector, word, link));
       return;
