@@ -276,7 +276,7 @@ is counted by the sector's truncated frame counter.
 A frame has no length limit, because every misplaced pulse lengthens it, so
 accepted[b] has no bound. It is kept exactly up to 255 and from then on only
 as 256 or more. That keeps the compare exact, because written[b] never
-passes the cap.
+passes 240, even after a lower cap is written into a fuller bank.
 
 Reopen, at the edge that ends t+20: written[b], accepted[b], dropped[b] and
 cut[b] are cleared.

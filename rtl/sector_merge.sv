@@ -45,7 +45,7 @@ module sector_merge
   // accepted[b] counts exactly to 255, and its top bit stays set once the
   // count passes 255. A plain count would wrap, because a frame has no length
   // limit, and the header's compare needs no more since written[b] never
-  // passes the cap.
+  // passes 240.
   localparam int ACCEPTED_WIDTH = 9;
 
   // Ones in the eight entries of a queue plus one more bit, added as a tree
