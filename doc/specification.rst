@@ -74,8 +74,9 @@ Frames
 ------
 
 ``frame_sync`` is a one-cycle pulse in the first cycle of each frame at the
-pins. Every cycle in which ``frame_sync`` is high counts as a pulse. A word belongs to the frame that is in progress in the cycle in which
-it is at the west pins. A frame's position counts from 0 in its first cycle.
+pins. Every cycle in which ``frame_sync`` is high counts as a pulse. A word
+belongs to the frame that is in progress in the cycle in which it is at the
+west pins. A frame's position counts from 0 in its first cycle.
 
 * Before the first ``frame_sync`` pulse after a core reset no frame is in
   progress. Valid words of enabled links are then counted as received and as
