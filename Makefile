@@ -638,7 +638,7 @@ ci-early: $(BUILD)/place/$(DESIGN).def
 # Each line is marked with its lane, and the target fails when either lane
 # does.
 CI_FUNCTION_STEPS = reference ci-function ci-function-eco ci-function-175 eco-bench
-CI_LAYOUT_STEPS = four-state check-resets place check-floorplan scan-shift four-state-placed ci-early check-layout equiv \
+CI_LAYOUT_STEPS = four-state check-resets check-resets-fails place check-floorplan scan-shift four-state-placed ci-early check-layout equiv \
   equiv-final eco scan-shift-eco equiv-eco
 CI_DIR = $(BUILD)/ci
 ci_lane = { start=$$(date +%s); echo "ci: $(1) lane starting at $$(date -u +%H:%M:%S)"; \
@@ -726,7 +726,7 @@ four-state-eco: $(ECO_NETLIST)
 # Both revisions: layouts, the sign-off command on each configuration, the
 # project's own checks on each netlist, and the hand-off views
 signoff:
-	$(MAKE) -k signoff-run check-floorplan check-layout scan-shift four-state four-state-placed check-resets \
+	$(MAKE) -k signoff-run check-floorplan check-layout scan-shift four-state four-state-placed check-resets check-resets-fails \
 	  equiv-final eco signoff-run-eco eco-bench scan-shift-eco four-state-eco check-resets-eco equiv-eco \
 	  check-generated signoff-run-175 g175-check-sram-clock g175-check-sram-clock-final check-sram-clock-fails equiv-g175 scan-shift-g175 \
 	  four-state-g175 check-resets-g175 views check-views check-gds-view-fails check-views-period-fails \
