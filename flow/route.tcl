@@ -43,6 +43,9 @@ check_placement -verbose
 # the guides. The router's markers of earlier routes are dropped first, so
 # that those left are this route's crowded gcell edges. A fixed count of
 # congestion rounds keeps the router from ending early on the last few.
+foreach {layer adjustment} $FINAL_ROUTE_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set category [$block findMarkerCategory "Global route"]
 if {$category ne "NULL"} {
   odb::dbMarkerCategory_destroy $category

@@ -189,6 +189,16 @@ set GLOBAL_ROUTE_ADJUSTMENTS {
 }
 set ROUTE_CONGESTION_ROUNDS 100
 
+# The last global route, whose guides the detailed router follows, keeps a
+# smaller reserve on Metal2 and Metal3. With the placement's reserves there,
+# single gcell edges were left one or two tracks over the reserve while the
+# router still saw free tracks on them, and the detailed router reaches the
+# cells' pins through the tracks that remain.
+set FINAL_ROUTE_ADJUSTMENTS {
+  Metal2 0.6
+  Metal3 0.45
+}
+
 # Repair on global routes
 set ROUTE_SETUP_MARGIN 0.03
 
