@@ -176,19 +176,29 @@ $(ECO_NETLIST): $(ECO_SOURCE)/design.json
 endif
 
 # Write the patch script and apply it to the routed base
+# The patch prefers, among routed copies of a net, one that keeps at most
+# ECO_FANOUT loads, because the repairs buffer every touched net of 7 or 8.
+# The base's gates that drive nothing after the patch stay in place with
+# their wires, so that the nets into them are left as routed.
+ECO_FANOUT = 6
+ECO_PATCH_OPTIONS = --scan-flop sg13g2_sdfrbpq_1 --max-fanout $(ECO_FANOUT) --keep-dead
+
 $(ECO_DIR)/inputs.sha256: $(eco_inputs) eco-hash
-	@sha256sum $(eco_inputs) > $@.new
+	@{ sha256sum $(eco_inputs); echo "options $(ECO_PATCH_OPTIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco: inputs changed"; fi
 
+# A layout over its budget is kept to be read, and its inputs' hash is
+# dropped so that the next make runs the stage again
 $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sha256
 	@rm -f $@
 	python3 scripts/eco_patch.py --liberty $(SLOW_CELL_LIB) --liberty $(SLOW_SRAM_LIB) \
 	  --routed $(ECO_BASE)/$(DESIGN).v --routed-def $(ECO_BASE)/$(DESIGN).def --patched $(ECO_NETLIST) \
-	  --scan-flop sg13g2_sdfrbpq_1 --tcl $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/patch.txt
+	  $(ECO_PATCH_OPTIONS) --tcl $(ECO_DIR)/patch.tcl --report $(ECO_DIR)/patch.txt
 	@echo "eco: starting with $(PNR_THREADS) threads"
 	@start=$$(date +%s); \
 	 $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log; status=$${PIPESTATUS[0]}; \
 	 echo "eco: exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/eco.log; \
+	 if [ $$status -ne 0 ]; then rm -f $(ECO_DIR)/inputs.sha256; fi; \
 	 test $$status -eq 0 && test -s $@
 
 $(ECO_DIR)/$(DESIGN).def: $(ECO_DIR)/$(DESIGN).odb

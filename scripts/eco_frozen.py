@@ -2,8 +2,8 @@
 # Frozen table of the fill-threshold revision
 """Write the sign-off [frozen] table from the patch report.
 
-The change removes the gates that drive nothing once it is applied, and
-adds registers on existing clock leaves. Sign-off counts both against the
+The change adds registers on existing clock leaves, and may remove the gates
+that drive nothing once it is applied. Sign-off counts both against the
 frozen placement and clock tree, so each is listed by name under except.
 """
 
@@ -19,11 +19,14 @@ def main():
     arguments = parser.parse_args()
 
     removed = []
+    kept = 0
     registers = []
     for line in open(arguments.report):
         words = line.split()
         if len(words) >= 2 and words[0] == "removed":
             removed.append(words[1])
+        elif len(words) >= 2 and words[0] == "kept":
+            kept += 1
         elif len(words) >= 2 and words[0] == "register":
             registers.append(words[1])
     if not registers:
@@ -38,8 +41,12 @@ def main():
         out.write('start = "%s"\n' % arguments.start)
         out.write('keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]\n')
         out.write("except = [\n%s\n]\n" % quoted(registers + removed))
-        out.write('reason = "the change adds %d registers on existing clock leaves and removes %d gates '
-                  'that drive nothing once it is applied"\n' % (len(registers), len(removed)))
+        if kept:
+            out.write('reason = "the change adds %d registers on existing clock leaves and leaves the %d gates '
+                      'that drive nothing once it is applied in place"\n' % (len(registers), kept))
+        else:
+            out.write('reason = "the change adds %d registers on existing clock leaves and removes %d gates '
+                      'that drive nothing once it is applied"\n' % (len(registers), len(removed)))
     print("eco_frozen: %d registers and %d removed gates listed" % (len(registers), len(removed)))
     return 0
 

@@ -7,7 +7,8 @@ and register output, so that a net of the patched netlist can be matched to
 any net of the routed one with the same values. Each register input, clock
 gate enable, SRAM input and output port whose values differ is rebuilt from
 the patched netlist, down to the first matched nets. The routed netlist's
-gates that then drive nothing are removed.
+gates that then drive nothing are removed, or with --keep-dead left in place
+with their wires.
 
 The result is a Tcl file of lists that the layout's patch stage reads: new
 nets, new cells with their connections and a placement hint, pins to move
@@ -969,6 +970,8 @@ def main():
     parser.add_argument("--scan-flop", required=True, help="scan twin of the patched netlist's flops")
     parser.add_argument("--inverter", default="sg13g2_inv_1")
     parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--keep-dead", action="store_true",
+                        help="leave the routed gates that drive nothing after the patch in place")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -1032,7 +1035,7 @@ def main():
                                  % (name, clock_net))
             out.write("  {%s} %s\n" % (name, clock_net))
         out.write("}\nset eco_removed {\n")
-        for name in removed:
+        for name in ([] if arguments.keep_dead else removed):
             out.write("  {%s}\n" % name)
         out.write("}\n")
 
@@ -1051,12 +1054,22 @@ def main():
             out.write("  register %s\n" % name)
         out.write("cells added: %d (%d gates, %d registers)\n"
                   % (len(new_cells), len(copied), len(new_registers)))
-        out.write("cells removed: %d\n" % len(removed))
-        for name in removed:
-            out.write("  removed %s %s\n" % (name, routed.instances[name][0]))
+        if arguments.keep_dead:
+            out.write("cells removed: 0\n")
+            out.write("cells left in place that drive nothing: %d\n" % len(removed))
+            for name in removed:
+                out.write("  kept %s %s\n" % (name, routed.instances[name][0]))
+        else:
+            out.write("cells removed: %d\n" % len(removed))
+            for name in removed:
+                out.write("  removed %s %s\n" % (name, routed.instances[name][0]))
         out.write("pins moved: %d\n" % len(moves))
-    print("eco_patch: %d cells added (%d registers), %d removed, %d pins moved"
-          % (len(new_cells), len(new_registers), len(removed), len(moves)), flush=True)
+    if arguments.keep_dead:
+        print("eco_patch: %d cells added (%d registers), %d that drive nothing left in place, %d pins moved"
+              % (len(new_cells), len(new_registers), len(removed), len(moves)), flush=True)
+    else:
+        print("eco_patch: %d cells added (%d registers), %d removed, %d pins moved"
+              % (len(new_cells), len(new_registers), len(removed), len(moves)), flush=True)
     if removed_sinks:
         print("eco_patch: observed pins missing from the patched netlist: %s" % removed_sinks[:5])
         return 1
