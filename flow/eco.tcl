@@ -297,9 +297,9 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "eco: placed [llength $new_gates] new gates between their neighbours"
 
-# Place and legalize the new cells with every start cell locked
-proc legalize_new {} {
-  global block start_insts DETAIL_PLACE_MAX_DISPLACEMENT
+# Lock the start cells, and give them back their placement status
+proc lock_start {} {
+  global block start_insts
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
@@ -307,10 +307,21 @@ proc legalize_new {} {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
+  return $locked
+}
+
+proc unlock_start {locked} {
   foreach entry $locked {
     [lindex $entry 0] setPlacementStatus [lindex $entry 1]
   }
+}
+
+# Place and legalize the new cells with every start cell locked
+proc legalize_new {} {
+  global DETAIL_PLACE_MAX_DISPLACEMENT
+  set locked [lock_start]
+  detailed_placement -max_displacement $DETAIL_PLACE_MAX_DISPLACEMENT
+  unlock_start $locked
 }
 legalize_new
 
@@ -333,8 +344,13 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
+
+# Lock the start cells through the repairs too, whose own legalizing moved
+# one of them by a site
+set locked [lock_start]
 repair_design -slew_margin $SLEW_MARGIN
-repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN -sequence {size buffer} -skip_last_gasp
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -sequence {size buffer} -skip_last_gasp
+unlock_start $locked
 legalize_new
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -366,17 +382,9 @@ report_corner_slacks eco_global_route {slow fast}
 
 # Protect the gates of rerouted nets, then route in detail
 # Diodes are placed with the start cells locked too
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
-    lappend locked [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
+set locked [lock_start]
 repair_antennas $ANTENNA_CELL -ratio_margin $ANTENNA_RATIO_MARGIN
-foreach entry $locked {
-  [lindex $entry 0] setPlacementStatus [lindex $entry 1]
-}
+unlock_start $locked
 detailed_route -output_drc $eco_dir/drc.rpt \
   -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 check_antennas -report_file $eco_dir/antenna.rpt

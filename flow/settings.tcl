@@ -202,6 +202,11 @@ set FINAL_ROUTE_ADJUSTMENTS {
 # Repair on global routes
 set ROUTE_SETUP_MARGIN 0.03
 
+# The fill-threshold revision's repair works on placement estimates, and its
+# new wires are routed after it. On the mended base the routed slack of the
+# merge's drop step came out 0.17 ns below the repair's estimate.
+set ECO_SETUP_MARGIN 0.2
+
 # Repair on routed wires
 # Where FINAL_SOURCE names the route_repair stage, as the 175 MHz grade's
 # Makefile does, the routed database is repaired on extracted wires, each
