@@ -1,19 +1,19 @@
 name,figure,value
 stub_router,bench_header_latency_cycles,13
 stub_router,bench_stubs_per_frame,1920
-stub_router,cell_area_um2,2.75977e+06
+stub_router,cell_area_um2,2.75112e+06
 stub_router,core_area_um2,5.28355e+06
 stub_router,die_area_um2,5.32302e+06
-stub_router,excepted_endpoints,6694
+stub_router,excepted_endpoints,6270
 stub_router,exceptions,6
-stub_router,hold_slack_ns,0.034596
+stub_router,hold_slack_ns,0.035002
 stub_router,max_delays_ns,46.45
 stub_router,period_ns,6.45
-stub_router,power_mw,127.441
-stub_router,setup_slack_ns,0.334249
-stub_router,synth_cells,104499
-stub_router,timed_endpoints,121294
-stub_router,wire_length_um,9.68791e+06
+stub_router,power_mw,125.664
+stub_router,setup_slack_ns,0.256588
+stub_router,synth_cells,104845
+stub_router,timed_endpoints,120925
+stub_router,wire_length_um,9.33225e+06
 stub_router_175,bench_header_latency_cycles,13
 stub_router_175,bench_inner_share_pct,52
 stub_router_175,bench_stubs_per_frame,1920

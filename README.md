@@ -75,7 +75,11 @@ layout, none now, run r011), two merges of one layout give the same bytes,
 and the abstracts obstruct TopMetal1 off the supply pins and TopMetal2 off
 the chip's strap lanes, which the GDS read-back checks. Since release 1.2
 the 175 MHz grade is signed off and released (release 2.0, runs r015 to
-r017), with the deck's extra rules passed on its GDS.
+r017), with the deck's extra rules passed on its GDS. Since release 2.0 a
+lone bad tag or a slip with quiet windows no longer costs correct stubs, a
+core register read during a core reset ends in SLVERR, the truncation flag
+holds in frames of any length, and all three layouts were built again and
+signed off (run r018).
 
 Open, and listed here because no check fails on them:
 
@@ -85,14 +89,17 @@ Open, and listed here because no check fails on them:
   in `extra_rules` and `patience`, and `signoff/stub_router_175_extra.toml`
   for the grade), because a whole run beside them would not
   fit in memory (records r008, section Extra rules, r011 and r012). They
-  passed on all three current layouts (r011 and r012, about 2 h and
-  24 GB each, and r016, 1 h 25 min and 26 GB). The sign-off command leaves them out at a release of over
-  10,000 cells.
+  passed on the three release 2.0 layouts (r011 and r012, about 2 h and
+  24 GB each, and r016, 1 h 25 min and 26 GB), and have not been run on the
+  layouts of run r018, which replace them. The sign-off command leaves them
+  out at a release of over 10,000 cells.
 - The stricter antenna deck (the kit's antenna deck with a driver counted
   only where it joins on the gate's own layer) is not among the project's
   checks, and no run of it is recorded here. The sign-off command's antenna
-  check and the kit's deck pass on all three layouts.
-- Activ density is 35.8% against a minimum of 35%. The density deck passes,
+  check passes on all three layouts; the kit's deck was last run on the
+  release 2.0 layouts.
+- Activ density is 35.8% against a minimum of 35% (35.77% in the base
+  revision's run r018). The density deck passes,
   and the merge adds no Activ fill, which has not been tried. A chip whose
   Activ density is low around the block may need Activ fill of its own.
 - In the fill-threshold revision a removal takes its cycle's grant, so when
@@ -100,9 +107,10 @@ Open, and listed here because no check fails on them:
   section Throughput of the Fill-threshold revision document).
 - Two configuration writes can't have overlapping windows in this design, so
   the testbench's path for overlapping windows has not run with overlap.
-- The revision's bench used 37.1 s of its 40 s of processor time in the
-  release 1.2 build (35.5 s in release 1.1's), with other jobs beside it,
-  and its `config_window` run ends 400 cycles short of the watchdog.
+- The revision's bench used 24.0 s of its 40 s of processor time on the
+  machine of run r018 (37.1 s in the release 1.2 build, on an earlier
+  machine), and its `config_window` run ends 392 cycles short of the
+  watchdog.
 - The sign-off command's own copy of the layout, which its decks read,
   carries 16 records over 0x8000 bytes (one Metal1 polygon of 4,661 points
   across each SRAM, from flattening the SRAMs); the block's GDS carries none
@@ -112,25 +120,55 @@ Open, and listed here because no check fails on them:
   registers that met the margin, against 82 in the base revision, because
   the constraints' reference pin for port budgets shares fewer clock tree
   levels with them there (run r014's record, section Fanout violations and
-  hold buffers). Hold and power pass; the flow is unchanged, since a change
-  would rebuild the grade.
+  hold buffers). Hold and power pass, and the repair was left as it is.
 - The route stage's repair reports about 2,500 fanout violations in every
   layout, on nets with 7 or 8 loads, which no limit breaks. The rule behind
-  the count was not found (run r014's record).
+  the count was not found (run r014's record). The revision's patch stage
+  therefore takes new loads from copies of a net that keep six loads or
+  fewer.
+- The fill-threshold revision leaves the 381 base gates that drive nothing
+  once its patch is applied in place, with their inputs still on their
+  nets, so they switch and draw power with them; the revision's power
+  figure includes them.
+- The vote follows the plurality of the links, so a faulty link that
+  carries more words of a tally than the correct links wins it, and the
+  correct links' words are then tag errors for as long as that lasts. A
+  frame whose links send fewer than two words up to position 143 ends
+  undecided, so while the links are idle every frame is an acquire frame
+  and FRAME_STATUS bit 9 reads 1. A checked frame counts a resync only when
+  the vote differs from its number.
+- `make check-resets` reads the netlist's structure: it follows the flops
+  that load a register read by the other domain, those that load them, and
+  the steps of registers that hold their value. It lets an asynchronously
+  reset flop load a register of one bit, which can go metastable but not
+  mix two values (in the fill-threshold revision, `threshold_write` samples
+  the AXI slave's `write_ready`). A pin that changes within a setup window
+  of the edges around a read's acceptance is not simulated.
+- The base revision cannot reach an accepted count 512 over its written
+  count, because its groups refuse a closed bank's stubs, so only the
+  revision's bench holds the lengthened-frame case of the truncation flag.
 
 ## RTL freeze and the fill-threshold revision
 
-The RTL is frozen at commit bc4e9bd. Its netlist has 2,507,987 um2 of
+The RTL was frozen at commit bc4e9bd. Its netlist had 2,507,987 um2 of
 scan-inserted cells, which at 58% of the area that the SRAMs and their halos
 leave free gives a core of 2,893.92 x 1,825.74 um and a die of
-2,903.52 x 1,833.30 um (the derivation is in the Stub router plan, section Outline at RTL freeze).
+2,903.52 x 1,833.30 um (the derivation is in the Stub router plan, section
+Outline at RTL freeze). Three mends changed the RTL after release 2.0
+(section Mends after release 2.0). The base revision was then laid out
+again from the mended RTL on the same outline, pins, grid and SRAM
+positions, and the fill-threshold revision is the same change on that new
+routed base.
 
-The fill-threshold revision is a change on that frozen design. Its RTL,
+The fill-threshold revision is a change on the frozen design. Its RTL,
 model and testbench changes are patches in `eco/` that `make` applies to a
 copy, so `rtl/`, `model/` and `tb/` stay as the base revision needs them.
 `make eco` synthesizes the patched copy, works out the netlist patch
 (`scripts/eco_patch.py`) and applies it to the routed base database
 (`flow/eco.tcl`) with the clock tree, macros, pins and outline untouched.
+The base's gates that drive nothing once the patch is applied stay in
+place with their wires, and a new load is taken, where the routed netlist
+holds several copies of a net, from a copy that keeps six loads or fewer.
 
 ## Documents
 
@@ -305,6 +343,42 @@ checks both and fails if either differs. Since release 1.2:
 Still open: the stricter antenna deck is not among the project's checks,
 and the route stage's hold repair pads ends that meet its margin (section
 Closed and open). The layouts carry no spare cells.
+
+## Mends after release 2.0
+
+Three faults in the RTL that all three layouts share were mended after
+release 2.0, and the three layouts were built again from the mended RTL and
+signed off in run r018 (section Status). Release 2.0 stays buildable from
+commit 15b5785. `make release-grade` and `make check-release-1-2`, which
+hold the 155 MHz layouts to release 1.2, run at that commit; on later
+commits the design sources differ from commit c39e400, so both fail, and
+neither is part of CI or `make signoff`.
+
+- Tag vote (Specification, section Frame number and tag vote). A frame is
+  decided at position 80 or 160, once two words carry the vote, and a
+  checked frame leaves the words between position 80 and its decision
+  unchecked. One bad tag costs at most that word and never changes the
+  frame number, and a source whose links all slip loses at most its words
+  at positions 0 to 79 of one frame. The `tags` run checks a lone bad word
+  in a quiet window, a corrupted lone word in the acquire frame after a core
+  reset, and a slip with quiet windows; each of the three failed on the
+  earlier RTL.
+- Core register reads during a core reset (Interface, section Core reset
+  and reads). A read of a core-domain register accepted while `core_rst_n`
+  is low ends in SLVERR with read data 0, and STATUS bit 0 reads the same
+  flag at the same edge. The registers that step a counter or load a
+  register that the cfg side reads are cleared synchronously, and
+  `make check-resets` now also fails on an asynchronously reset flop that
+  loads or steps such a register. The `core_reset` run reads around 32
+  short core resets, which ended OKAY on the earlier RTL.
+- Truncation flag (Specification, section Sector merge). The top bit of
+  accepted[b] stays set once the count passes 255, so the flag is kept in a
+  frame of any length. The revision's `threshold_meet` run removes 256, 512
+  and 1,024 stubs in lengthened frames; the earlier RTL lost the flag at
+  512 and 1,024.
+- The last global route keeps a smaller reserve on Metal2 and Metal3, and
+  the revision's patch stage leaves the base's gates that drive nothing in
+  place (section RTL freeze and the fill-threshold revision).
 
 ## 175 MHz grade
 
