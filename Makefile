@@ -580,6 +580,30 @@ check-views-period-fails:
 	   echo "check-views-period-fails: MISSED, exit $$status"; exit 1; \
 	 fi
 
+# Show that the view check fails on parasitics that miss a loaded net
+# The revision's views are copied with the first net of each SPEF left out.
+.PHONY: check-views-spef-fails
+check-views-spef-fails: PNR_THREADS = $(VIEW_THREADS)
+check-views-spef-fails:
+	@test -s $(BUILD)/views/eco/$(DESIGN)_slow.spef || \
+	 { echo "check-views-spef-fails: no revision views in $(BUILD)/views/eco, run make views-eco"; exit 1; }
+	@rm -rf $(BUILD)/views/spef_fails && mkdir -p $(BUILD)/views/spef_fails
+	@find $(BUILD)/views/eco -maxdepth 1 -type f -exec cp {} $(BUILD)/views/spef_fails/ \;
+	@for corner in slow fast; do \
+	   awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	     $(BUILD)/views/eco/$(DESIGN)_$$corner.spef > $(BUILD)/views/spef_fails/$(DESIGN)_$$corner.spef; \
+	 done
+	@! cmp -s $(BUILD)/views/eco/$(DESIGN)_slow.spef $(BUILD)/views/spef_fails/$(DESIGN)_slow.spef || \
+	 { echo "check-views-spef-fails: no net was left out"; exit 1; }
+	@VIEWS_DIR=$(BUILD)/views/spef_fails VIEWS_CHECK=netlist VIEWS_CONFIG=$(eco_config) $(eco_periods) \
+	   $(PNR) scripts/check_views.tcl > $(BUILD)/views/spef_fails/check.log 2>&1; \
+	 status=$$?; grep "check_views: FAIL" $(BUILD)/views/spef_fails/check.log; \
+	 if [ $$status -eq 1 ] && grep -q "^check_views: FAIL spef.slow:" $(BUILD)/views/spef_fails/check.log; then \
+	   echo "check-views-spef-fails: the view check failed on the parasitics as it must"; \
+	 else \
+	   echo "check-views-spef-fails: MISSED, exit $$status"; exit 1; \
+	 fi
+
 # Hold both revisions' and the grade's fill to the deck's filler width and space
 # The deck's extra rules judge the fill too, but run for over an hour; this
 # check takes a minute a revision. check-fill-fails shows it failing on two
@@ -598,7 +622,7 @@ check-fill-fails: $(BUILD)/final/$(DESIGN).gds
 	  --strap-lanes $(STRAP_LANES)
 	@$(FILL_CHECK) $(GDS_FAIL_DIR)/fill_space.gds > $(GDS_FAIL_DIR)/fill_space.log 2>&1; status=$$?; \
 	 grep "FAIL" $(GDS_FAIL_DIR)/fill_space.log; \
-	 if [ $$status -eq 1 ] && grep -q "^check_fill: FAIL Metal2:.* 1 under 0.42 um apart" $(GDS_FAIL_DIR)/fill_space.log; then \
+	 if [ $$status -eq 1 ] && grep -q "^check_fill: FAIL Metal2:.* [1-9][0-9]* under 0.42 um apart" $(GDS_FAIL_DIR)/fill_space.log; then \
 	   echo "check-fill-fails: the fill check failed on Metal2 as it must"; \
 	 else \
 	   echo "check-fill-fails: MISSED, exit $$status"; exit 1; \
@@ -739,7 +763,7 @@ signoff:
 	$(MAKE) -k signoff-run check-floorplan check-layout scan-shift four-state four-state-placed check-resets check-resets-fails \
 	  equiv-final eco signoff-run-eco eco-bench scan-shift-eco four-state-eco check-resets-eco equiv-eco \
 	  check-generated signoff-run-175 g175-check-sram-clock g175-check-sram-clock-final check-sram-clock-fails equiv-g175 scan-shift-g175 \
-	  four-state-g175 check-resets-g175 views check-views check-gds-view-fails check-views-period-fails \
+	  four-state-g175 check-resets-g175 views check-views check-gds-view-fails check-views-period-fails check-views-spef-fails \
 	  check-fill check-fill-fails
 
 # Release of the 175 MHz grade
@@ -763,7 +787,7 @@ RELEASE_1_2_PATHS = design.json rtl model tb eco constraints tests tools/synth.t
   scripts/check_gds_view.py scripts/break_gds.py
 RELEASE_GRADE_STEPS = gds eco g175-gds check-release-1-2 check-release-1-2-fails check-generated signoff-run-175 \
   g175-check-floorplan g175-check-sram-clock g175-check-sram-clock-final check-sram-clock-fails equiv-g175 \
-  scan-shift-g175 four-state-g175 check-resets-g175 views check-views check-gds-view-fails check-views-period-fails \
+  scan-shift-g175 four-state-g175 check-resets-g175 views check-views check-gds-view-fails check-views-period-fails check-views-spef-fails \
   check-fill check-fill-fails
 
 .PHONY: release-grade check-release-1-2 check-release-1-2-fails

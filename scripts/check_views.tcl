@@ -294,12 +294,31 @@ if {$part eq "netlist"} {
   foreach corner {slow fast} {
     set_scene func_$corner
     with_output_to_variable text {
-      report_parasitic_annotation
+      report_parasitic_annotation -report_unannotated
     }
     set none [expr {[regexp {Found (\d+) unannotated} $text -> count] ? $count : -1}]
     set partial [expr {[regexp {Found (\d+) partially} $text -> count] ? $count : -1}]
-    result spef.$corner [expr {$none == 0 && $partial == 0}] \
-      "$none drivers without parasitics and $partial with them in part at the $corner corner"
+
+    # Leave out drivers whose net has no load, such as the outputs of the
+    # base gates that the fill-threshold revision leaves in place
+    set listed 0
+    set unloaded 0
+    foreach word [split $text] {
+      set pin [get_pins -quiet $word]
+      if {$pin eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      incr listed
+      set net [get_nets -quiet -of_objects $pin]
+      set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+      if {$loads == 0} {
+        incr unloaded
+      }
+    }
+    set loaded [expr {$none - $unloaded}]
+    result spef.$corner [expr {$none >= 0 && $listed == $none && $loaded == 0 && $partial == 0}] \
+      "$loaded drivers of loaded nets without parasitics, $unloaded of unloaded nets, and $partial with them in part at the $corner corner"
   }
 
   # Time every mode at both corners
