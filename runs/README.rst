@@ -27,6 +27,7 @@ r014  -        4        sign-off       +0.146    0.00      +0.068     0         
 r015  74b8538  4        sign-off       +0.146    0.00      +0.068     0             0    2,778,000
 r016  b00ab56  4        extra rules    not run   not run   not run    not run       0    not run
 r017  15b5785  4        sign-off       +0.146    0.00      +0.068     0             0    2,778,000
+r018  eb2eacd  4        sign-off       +0.257    0.00      +0.035     0             0    2,751,117
 ====  =======  =======  =============  ========  ========  =========  ============  ===  ============
 
 The synthesis slack of r001 is the synthesis tool's own estimate with ideal
@@ -53,7 +54,9 @@ is the same layout's whole run with ``--record``, which gave SIGNOFF PASS.
 r016 is the drc check alone, with the deck's extra rules, on the grade's
 layout of r015, rebuilt byte for byte on the machine that replaced r015's. r017 is
 release 2.0, the grade built with both 155 MHz revisions and signed off with
-``--release`` in one command; its row gives the grade.
+``--release`` in one command; its row gives the grade. r018 signs off all three
+layouts built again from the mended RTL; its row gives the base revision, and
+its record the other two.
 
 Records:
 
@@ -71,3 +74,4 @@ Records:
 * r015: `The 175 MHz grade signed off <r015_175_record.rst>`_
 * r016: `The deck's extra rules on the 175 MHz grade <r016_extra_rules_175.rst>`_
 * r017: `Release 2.0 <r017_release_2_0.rst>`_
+* r018: `The mended RTL, all three layouts <r018_mends.rst>`_

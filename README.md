@@ -11,53 +11,48 @@ each bank for stubs of the two innermost layers once a programmable fill
 level is reached. A 175 MHz grade of the fill-threshold revision is built
 from the same sources by the whole flow, on the same outline and pins.
 
-![Routed fill-threshold revision by unit: link inputs (orange, west), group switches (light blue), transport (green), sector merges (red-orange), SRAMs (dark grey, east) with their bank and formatter channels (pink); the cells that the revision added are black](runs/eco_r009.png)
+![Routed fill-threshold revision by unit: link inputs (orange, west), group switches (light blue), transport (green), sector merges (red-orange), SRAMs (dark grey, east) with their bank and formatter channels (pink); the cells that the revision added are black](runs/eco_r018.png)
 
-The picture is the routed fill-threshold revision of run r009, each tile
+The picture is the routed fill-threshold revision of run r018, each tile
 coloured by the unit whose registers it holds most, with the cells that the
 change added to the base layout in black.
 
 ## Status
 
-The two 155 MHz revisions and the 175 MHz grade are signed off for
-release 2.0, commit 15b5785. One `make release-grade` on a fresh clone of
-that commit with an empty `build/` built all three layouts, held the
-155 MHz revisions to release 1.2, and gave SIGNOFF PASS with the lock
-judged and no recorded figure moved for `signoff/stub_router_175.toml`
-(30 passed), in run r017. Every own check of the grade and the views of all
-three layouts passed in the same command, which took 1 h 04 min. The
-155 MHz revisions keep release 1.2's run r013 (commit c39e400), because the
-files that their sign-off reads are unchanged and their GDS files have the
-same checksums (section Release 2.0). The release build's GDS files have the
-checksums on which the deck's extra rules passed (runs r011, r012 and r016,
-862 rules and density, no marker). The pending list, `tb/pending`, is
-empty.
+The RTL was mended after release 2.0 (section Mends after release 2.0), and
+the two 155 MHz revisions and the 175 MHz grade were built again from it and
+signed off in run r018: SIGNOFF PASS with `--record` for
+`signoff/stub_router.toml` (29 passed, commit eb2eacd),
+`signoff/stub_router_eco.toml` (30 passed) and
+`signoff/stub_router_175.toml` (29 passed, both commit dc63af1), with every
+own check of the three layouts and their views passing (two checks mended at
+commit 1fdf0ce and run again; record r018). The lock was judged in each run.
+No release run has been made of these layouts, and the deck's extra rules
+have not been run on them. Release 2.0 (commit 15b5785) stays as released.
+The pending list, `tb/pending`, is empty.
 
-| Target | Specification | Base revision (r013, commit c39e400) | Fill-threshold revision (r013, commit c39e400) | 175 MHz grade (r015 at commit 74b8538, unchanged in r017 at 15b5785) |
+| Target | Specification | Base revision (r018, commit eb2eacd) | Fill-threshold revision (r018, commit dc63af1) | 175 MHz grade (r018, commit dc63af1) |
 |---|---|---|---|---|
-| core_clk, slow corner | 6.45 ns (grade 5.714 ns), 200 ps setup uncertainty, 5% OCV | +0.334 ns setup slack | +0.325 ns setup slack | +0.146 ns setup slack (link lookup) |
+| core_clk, slow corner | 6.45 ns (grade 5.714 ns), 200 ps setup uncertainty, 5% OCV | +0.257 ns setup slack (merge to SRAM data) | +0.123 ns setup slack (transport through the revision's gates to a drop step) | +0.116 ns setup slack (merge to SRAM data) |
 | cfg_clk | 12.9 ns (grade 11.428 ns), synchronous to core_clk | included in the slack above | included in the slack above | included in the slack above |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.169 ns slow, +0.035 ns fast | +0.170 ns slow, +0.035 ns fast | +0.261 ns slow, +0.068 ns fast |
-| Scan shift | 25 MHz (40 ns), every chain | +26.91 ns setup, +0.035 ns hold; 32 chains shift | +26.90 ns setup, +0.035 ns hold; 32 chains shift | +27.06 ns setup, +0.068 ns hold; 32 chains shift |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.175 ns slow, +0.035 ns fast | +0.177 ns slow, +0.036 ns fast | +0.196 ns slow, +0.040 ns fast |
+| Scan shift | 25 MHz (40 ns), every chain | +26.40 ns setup, +0.035 ns hold; 32 chains shift | +26.36 ns setup, +0.036 ns hold; 32 chains shift | +26.85 ns setup, +0.040 ns hold; 32 chains shift |
 | Port budgets | 2.6, 3.2, 2.9 and 6.5 ns | met (sign-off `sdc` and `slack`) | met | met |
 | Throughput under full load | 1,920 stubs per frame | 1,920 | 1,920 with the field at 0; 1,890 with threshold 7 and cap 240, the least of the 8 steady frames of `threshold_workload`, where every link is valid every cycle, link l sends module (c + l) mod 4 in the testbench's cycle c, and module m of link l maps to sector (l + 2m) mod 8 with layer m and no overlap | as the fill-threshold revision |
 | Header latency | 13 cycles at most | 13 in every run | 13 in every run | 13 in every run |
-| Size | about 105,000 cells | 104,499 synthesized cells | 104,887 synthesized cells | 105,101 synthesized cells |
-| Outline | die 2,903.52 x 1,833.30 um | frozen at RTL freeze | same outline, pins and clock tree (sign-off `frozen`) | same outline, pins, grid and SRAM positions |
-| Change after freeze | at most 1% of the 129,550 placed cells | not applicable | 1,265 cells changed: 977 added, 288 removed, none resized or moved | not applicable (a layout of its own) |
+| Size | about 105,000 cells | 104,845 synthesized cells | 104,852 synthesized cells | 105,330 synthesized cells |
+| Outline | die 2,903.52 x 1,833.30 um | derived at RTL freeze, kept | same outline, pins and clock tree (sign-off `frozen`) | same outline, pins, grid and SRAM positions |
+| Change after freeze | at most 1% of the 129,550 placed cells | not applicable | 1,071 cells added, none removed, resized or moved; 381 base gates that drive nothing left in place | not applicable (a layout of its own) |
 | Global-route overflow | 0 | 0 | 0 | 0 |
 | Pin-access DRC at macro pins | 0 | 0 router markers at SRAM pins | 0 router markers | 0 router markers |
-| DRC and LVS | no marker, no waiver | pass, with the density rules; extra rules pass (r011) | pass, with the density rules; extra rules pass (r012) | pass, with the density rules; extra rules pass (r016) |
-| Static IR drop | 3% (2% the block's share) | 0.11% (1.32 mV) | 0.11% (1.33 mV) | 0.125% (1.50 mV) |
-| Power at the workload | no limit; the plan estimates about 144 mW for the grade (Speed grade 175 MHz, Power) | 127.4 mW | 127.2 mW | 142.5 mW |
-| Equivalence | netlist equal to the RTL | proved | proved against the patched RTL | proved against the patched RTL (`make equiv-g175`) |
+| DRC and LVS | no marker, no waiver | pass, with the density rules; extra rules not run | pass, with the density rules; extra rules not run | pass, with the density rules; extra rules not run |
+| Static IR drop | 3% (2% the block's share) | 0.18% (2.13 mV) | 0.18% (2.13 mV) | 0.15% (1.77 mV) |
+| Power at the workload | no limit; the plan estimates about 144 mW for the grade (Speed grade 175 MHz, Power) | 125.7 mW | 125.5 mW | 142.4 mW |
+| Equivalence | netlist equal to the RTL | proved (`make equiv-final`) | proved against the patched RTL (`make equiv-eco`) | proved against the patched RTL (`make equiv-g175`) |
 
-The 155 MHz figures come from run r013 on commit c39e400 (release 1.2),
-whose record check found them equal to those of runs r008 and r009
-(release 1.1), the grade's from run r015, which run r017 (release 2.0)
-found unchanged, and the extra rules from runs r011, r012 and r016;
-`runs/` has the table of runs and a record of each, with the worst paths by
-class.
+The figures come from run r018; `runs/` has the table of runs and a record
+of each, with the worst paths by class. Release 2.0's figures are in the
+records of runs r013 and r015.
 
 ## Closed and open
 
@@ -224,6 +219,7 @@ runs are listed in `tools/README.rst`; their command lines are kept in
 | `make release-grade` | the three layouts, the grade's whole sign-off run with `--release` and its own checks, the views of all three layouts with their checks, the fill check, and the 155 MHz revisions held to release 1.2 |
 | `make check-release-1-2`, `make check-release-1-2-fails` | fails when a file that the 155 MHz revisions' sign-off reads differs from commit c39e400, or a layout file from run r013's build, and shows the check failing |
 | `make check-views-period-fails` | shows the view check failing on views timed at another period |
+| `make check-views-spef-fails` | shows the view check failing on the revision's views with a routed net left out of the parasitics |
 | `signoff run signoff/stub_router_extra.toml --only drc --out build/signoff/extra` | the deck's extra rules on the base revision (`stub_router_eco_extra.toml` for the revision, `stub_router_175_extra.toml` for the grade) |
 | `make -k ci` | every CI step |
 
@@ -392,33 +388,27 @@ first placement, the tree stage stops below an SRAM clock lead of 0.45 ns,
 and a repair stage on the routed wires (`route_repair`) closes what the
 extraction shows. The 155 MHz layouts rebuild unchanged with them.
 
-The grade routes with no overflow and is signed off at its periods: its
-whole sign-off run with `--record` (r015, commit 74b8538) gave SIGNOFF PASS
-with the figures of its first whole run (r014, on an earlier machine, from
-a commit that the history does not keep). Commit 23bbe9e rebuilds that run's GDS byte for byte (SHA-256
-eade5101...), and the grade's own checks pass on it at commit 74b8538,
-which changes only the tools' notes: the equivalence proof,
-scan shift through all 32 chains, the four-state runs, the reset check, the
-SRAM clock lead on the routed layout and both of its failing cases, the
-grade's views read back, and the view check failing as it must on the base
-revision's views held to the grade's periods.
+The grade routes with no overflow and is signed off at its periods. Built
+again from the mended RTL, its whole sign-off run with `--record` gave
+SIGNOFF PASS in run r018 (commit dc63af1), and its own checks passed in the
+same command: the equivalence proof, scan shift through all 32 chains, the
+four-state runs, the reset check, the SRAM clock lead on its tree and on the
+routed layout with both failing cases, and its views read back.
 
-| Target | Specification | 175 MHz grade (r015, commit 74b8538) |
+| Target | Specification | 175 MHz grade (r018, commit dc63af1) |
 |---|---|---|
-| core_clk, slow corner | 5.714 ns, 200 ps setup uncertainty, 5% OCV | +0.146 ns setup slack (link lookup) |
+| core_clk, slow corner | 5.714 ns, 200 ps setup uncertainty, 5% OCV | +0.116 ns setup slack (merge to SRAM data) |
 | cfg_clk | 11.428 ns, synchronous to core_clk | included in the slack above |
-| Hold, fast corner | 50 ps uncertainty | +0.068 ns |
+| Hold, fast corner | 50 ps uncertainty | +0.040 ns |
 | Throughput, latency | 1,920 stubs per frame, 13 cycles | 1,920, 13 |
-| SRAM clock lead | at least 0.45 ns (plan) | 0.558 to 0.658 ns, routed (commit 74b8538) |
-| Power at the workload | no limit; about 144 mW estimated (plan, Speed grade 175 MHz, Power) | 142.5 mW |
-| Static IR drop | 3% (2% the block's share) | 0.125% (1.5 mV) |
-| Global-route overflow, DRC, LVS | 0, no marker | 0, pass with the density rules; extra rules pass (r016, commit b00ab56) |
-| Equivalence | netlist equal to the RTL | proved (`make equiv-g175`, commit 74b8538) |
+| SRAM clock lead | at least 0.45 ns (plan) | 0.517 to 0.617 ns, routed |
+| Power at the workload | no limit; about 144 mW estimated (plan, Speed grade 175 MHz, Power) | 142.4 mW |
+| Static IR drop | 3% (2% the block's share) | 0.15% (1.77 mV) |
+| Global-route overflow, DRC, LVS | 0, no marker | 0, pass with the density rules; extra rules not run |
+| Equivalence | netlist equal to the RTL | proved (`make equiv-g175`) |
 
-The deck's extra rules (`signoff/stub_router_175_extra.toml`) passed on
-the grade's GDS with no marker in run r016 (commit b00ab56, 862 rules and
-density, 1 h 25 min), on a build whose GDS has r015's checksum. Its
-release command, `make release-grade`, passed on a fresh clone of commit
-15b5785 (run r017, section Release 2.0). The grade's margins and the route's cause and fix are in the
+Before the mends, runs r015 to r017 signed off and released the grade
+(release 2.0), and the deck's extra rules passed on that grade's GDS in run
+r016. The grade's margins and the route's cause and fix are in the
 Stub router plan, section Speed grade 175 MHz, and in the records of runs
 r014 and r015.
